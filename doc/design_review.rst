@@ -169,3 +169,70 @@ verification plan).
      - The maps mark what is issued and not yet reconstructed, so
        positions decoded later never hold a record.
      - pipeline model; bench run ``test=workload``
+   * - R21
+     - With macro ``b mod 4``, a column of neighbor reads at one bx falls on
+       two macros. In a VPDU of 8x8 intra CUs with 4x4 chroma one macro
+       reaches 960 accesses.
+     - high
+     - MSB words go to macro ``(bx + by) mod 4`` and LSB words to
+       ``(gx + gy) mod 4``, so every row and column of four touches all
+       four macros.
+     - bench run ``test=cases`` (dense intra VPDU, cycles reported)
+   * - R22
+     - Four 4x4 intra CUs fill group 0. The neighbor port keeps group 0's
+       LSB word while block 3 is still old, CU3 is then written, and CU4's
+       read of block 3 hits the kept word and loses CU3's low bits.
+     - high
+     - Every write of a group's LSB word and every change of its combining
+       entry drops the kept word.
+     - bench run ``test=cases`` (4x4 luma CUs in a dual-tree VPDU)
+   * - R23
+     - A combining entry is written out and reused while its macro write
+       waits behind neighbor reads, and a read of that group finds the data
+       in neither the registers nor the macro.
+     - medium
+     - Entries and words waiting for a write stay in the forwarding set
+       until the write is done.
+     - bench run ``test=cases`` (back-to-back neighbor reads on one macro)
+   * - R24
+     - ``rst_axi_n`` pulses while a core-register access waits for the
+       core's acknowledgement, and the first access after the reset
+       completes with the stale acknowledgement.
+     - medium
+     - The core side of the crossing is cleared with the AXI side. An
+       access in progress at ``rst_n`` completes with SLVERR.
+     - bench runs ``test=rst_axi`` and ``test=rst_core``
+   * - R25
+     - A neighbor response is due in the cycle after ``rst_n`` falls, which
+       the reset rule forbids.
+     - low
+     - A response due in reset is dropped.
+     - bench run ``test=rst_core``
+   * - R26
+     - The prediction engine pauses between the two beats of a block, and
+       a request six cycles after the first beat expects half a block.
+     - low
+     - A block changes when its second beat pair is taken, and the
+       six-cycle rule counts from that pair.
+     - bench run ``test=latency``
+   * - R27
+     - A full-rate parser writing one macro holds a transform read of the
+       same macro for up to 255 cycles, not one.
+     - low
+     - The rule states that the read waits while the parser writes that
+       macro. It arises only when the transform reads the parser's bank.
+     - bench run ``test=workload``
+   * - R28
+     - A VPDU of 4x8 CUs with ISP has 384 records, which the two-cycle
+       lookup can issue only in 768 cycles; 4x8 single-tree CUs also send
+       1,024 beat pairs a VPDU.
+     - medium
+     - No change. Such content is not sustainable at eight samples a cycle,
+       and the workload section states how much slower it runs.
+     - the workload section's dense runs
+   * - R29
+     - A 128x64 CU with a CCLM chroma mode could be sent as two luma
+       pieces before two chroma pieces, which breaks VPDU order.
+     - low
+     - Each piece gives its luma record and then its chroma record.
+     - bench run ``test=cases`` (128x128 CCLM CU)

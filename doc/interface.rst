@@ -248,8 +248,8 @@ at the same node, when:
   binary vertical split of a 128-tall node no wider than 64);
 - the split gives a luma side under 4, a single-tree block of under 32 luma
   samples, or a chroma-tree block with a luma side under 8;
-- a CU word asks for ISP on an inter or IBC CU, on a 4x4 CU or on a CU wider
-  or taller than 64.
+- a CU word has prediction code 3 or ISP code 3, or asks for ISP on an inter
+  or IBC CU, on a 4x4 CU or on a CU wider or taller than 64.
 
 Records
 -------
@@ -370,7 +370,7 @@ earlier record that is not yet reconstructed:
 Samples in the CTU row above are always available. Samples left of the CTU
 belong to the previous CTU and are checked. Samples right of the CTU or below
 it are never waited for. The walker opens a CTU only when every record of the
-CTU two before it is reconstructed.
+CTU two before it is issued and reconstructed.
 
 Coefficient transfer
 --------------------
@@ -417,18 +417,22 @@ keeps its earlier contents there.
 Neighbor port
 -------------
 
-A request names a slot and a block. The response comes exactly three cycles
-after the request transfer, with the block's current samples: the result of
-every pair of beats of that block taken six or more cycles before the request
-transfer. A block that was last reconstructed from a pair taken in the six
-cycles before the request returns either contents. Requests may come every
-cycle while ``pr_nbr_req_ready`` is high. ``pr_nbr_req_ready`` is low in
-reset, and can be low for one cycle after a request whose block's two words
-lie in the same macro. There is no response ready; the engine must take every
-response.
+A request names a slot and a block of the VPDU that the slot holds. The
+response comes exactly three cycles after the request transfer, with the
+block's current samples. A block changes when the second beat pair of a
+record that touches it is taken; a request transferred six or more cycles
+after that pair returns the new contents, and one transferred earlier
+returns the old or the new contents. Requests may come every cycle while
+``pr_nbr_req_ready`` is high. ``pr_nbr_req_ready`` is low in reset, and can
+be low for one cycle after a request whose block's two words lie in the same
+macro. There is no response ready; the engine must take every response. A
+response that is due while ``rst_n`` is asserted is dropped.
 
 So the last sample of a record can be read back by the dependent record's
 request at most nine cycles after its last beat pair is taken.
+
+The neighbor port serves only the VPDU that a slot holds. Samples of older
+VPDUs, and of earlier CTUs, come from the prediction engine's edge buffers.
 
 Loop-filter stream
 ------------------
@@ -533,7 +537,8 @@ Requests that meet
    * - a write, a neighbor read and a loop-filter read of one macro
      - neighbor read first, then the write, then the loop-filter read
    * - a parser write and a transform read of one coefficient macro
-     - the write goes first, the read waits one cycle
+     - the write goes first, and the read waits while the parser writes
+       that macro
    * - a parser beat and the bank handoff
      - the beat after ``ps_coef_vpdu`` goes to the other bank, and waits
        with ready low until that bank is free
@@ -567,5 +572,13 @@ access to a core register answers SLVERR (read data 0) and has no effect
 until the core is out of reset. ``irq`` falls.
 
 ``rst_axi_n`` alone resets the AXI slave, ``SCRATCH`` and the ``irq``
-register. A transfer in progress is dropped without a response. The core
-keeps running, its registers keep their values, and its streams go on.
+register. A transfer in progress is dropped without a response; a core
+register write in progress may or may not take effect. The core keeps
+running, its registers keep their values, and its streams go on. The core
+side of the crossing is cleared with the AXI side, so the first access after
+the reset completes with its own result and never with one left over from
+before.
+
+An access to a core register that is in progress when ``rst_n`` is asserted
+completes with SLVERR. A write may or may not have taken effect before the
+reset, which clears the register anyway.

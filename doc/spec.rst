@@ -110,7 +110,10 @@ so that a CU of 128 is emitted as 64x64 pieces and a binary vertical split
 of the CTU visits VPDUs 0, 2, 1, 3. A CU word becomes one to five records
 (an ISP CU with four parts and a chroma record), emitted one a cycle into
 the scoreboard's input register. The walker holds a CTU word while the
-outstanding count of the CTU parity that it would open is not zero.
+outstanding count of the CTU parity that it would open is not zero, or while
+the scoreboard's input register holds a record of that parity. Issued
+records alone are not enough: a record still waiting for its lookup is not
+yet counted, and the protocol models show the map reopened under it.
 
 Scoreboard
 ~~~~~~~~~~
@@ -137,10 +140,17 @@ The lookup takes two cycles and one record at a time:
 2. Reduce them, and issue if nothing is busy and all three queues have a
    credit. Otherwise retry from step 1.
 
-So a record issues at most one every two cycles, which is far above the
-record rate of any VPDU (the densest, 128 luma records of 4x8, needs one
-every six cycles). No bypass is needed: the next record's step 1 starts only
-after the previous record's bits are set.
+So a record issues at most one every two cycles. A VPDU of 16x16 CUs has
+32 records and one of 8x8 CUs 64, far below 384 records in 768 cycles. The
+densest legal VPDUs (4x8 CUs with ISP, three records each, 384 records)
+reach the issue limit, and they run slower for other reasons as well (the
+workload section). No bypass is needed: the next record's step 1 starts
+only after the previous record's bits are set.
+
+A record marks and looks up the maps of its own components: a luma record
+the luma map, a chroma record the chroma map, a record with both the two.
+So an ISP CU's chroma record never shares a position with its last luma
+part.
 
 The update message (trees, CTU parity, rectangle in 4x4 units, rounded out)
 leaves the sample buffer when the record's last block enters the assembly
@@ -174,7 +184,9 @@ The read sequencer takes one record at a time from its copy of the
 transform descriptors, computes the record's word range from the running
 word count of the VPDU, waits for the record's end beat, and reads one word
 a cycle. The read data passes a two-stage output register to ``tx_coef``.
-A parser write to the same macro in the same cycle wins, and the read waits.
+A parser write to the same macro in the same cycle wins, and the read waits
+while the parser keeps writing that macro. This happens only when the
+transform reads the parser's own bank, a record or two behind it.
 
 Reconstruction
 ~~~~~~~~~~~~~~
@@ -193,64 +205,101 @@ Sample buffer
 A 4x4 block of 160 bits does not divide a 128-bit word, and the macros have
 no write mask. Each block is therefore split into an MSB word (the upper
 eight bits of its 16 samples, 128 bits) and an LSB lane (the lower two bits,
-32 bits). The four lanes of an aligned group of four blocks (g = b / 4)
-share one LSB word.
+32 bits). The four lanes of an aligned 2x2 group of blocks (g = b / 4, which
+is the group at block coordinates gx = bx / 2, gy = by / 2) share one LSB
+word.
+
+Blocks are spread over the macros by their coordinates (bx, by) in the
+component's block grid (16x16 for luma, 8x8 for each chroma component), not
+by the low bits of the index. With the index, a column of blocks at one bx
+falls on two macros only, and a column of neighbor reads would load them
+twice as much as the others. With ``(bx + by) mod 4`` every row and every
+column of four blocks touches all four macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 18 22 34 26
 
    * - word
      - macro
-     - row
+     - row in slot s
      - layout
-   * - MSB of block b, slot s
-     - b mod 4
-     - 96 s + b / 4 (0 to 191)
+   * - MSB, luma block
+     - (bx + by) mod 4
+     - 96 s + 4 by + bx / 4 (0 to 63)
      - sample i in bits 8i+7 to 8i
-   * - LSB of group g, slot s
-     - g mod 4
-     - 192 + 24 s + g / 4 (192 to 239)
-     - block b mod 4 in lane bits 32k+31 to 32k, sample i in bits 2i+1 to 2i
-       of the lane
+   * - MSB, Cb block
+     - (bx + by) mod 4
+     - 96 s + 64 + 2 by + bx / 4
+     - as luma
+   * - MSB, Cr block
+     - (bx + by) mod 4
+     - 96 s + 80 + 2 by + bx / 4
+     - as luma
+   * - LSB, luma group
+     - (gx + gy) mod 4
+     - 192 + 24 s + 2 gy + gx / 4 (0 to 15 above 192 + 24 s)
+     - block k = b mod 4 in lane bits 32k+31 to 32k, sample i in bits
+       2i+1 to 2i of the lane
+   * - LSB, Cb group
+     - (gx + gy) mod 4
+     - 192 + 24 s + 16 + gy
+     - as luma
+   * - LSB, Cr group
+     - (gx + gy) mod 4
+     - 192 + 24 s + 20 + gy
+     - as luma
+
+Each macro so holds 192 MSB rows and 48 LSB rows, 240 of its 256.
 
 Writes: a block with a full mask writes its MSB word directly. A block with
 a partial mask first reads its MSB word and merges. LSB lanes go through a
-two-entry write-combining buffer keyed by group; an entry that is allocated
-reads the group's LSB word first, so lanes that other records wrote survive,
-and is written out when all four lanes are in, when a third group needs an
-entry, or at the end of the VPDU.
+two-entry write-combining buffer keyed by slot and group; an entry that is
+allocated reads the group's LSB word first, so lanes that other records
+wrote survive, and is written out when all four lanes are in, when a third
+group needs an entry, or at the end of the VPDU. An entry, and every word
+that waits for its macro write, stays in the forwarding set until the write
+is done, so a neighbor read never finds a block in neither the registers nor
+the macro.
 
-Neighbor reads: a request reads the MSB word and, unless the neighbor port's
-last LSB word is of the same group and slot, the LSB word. Both are
-forwarded from the assembly register and the combining entries when those
-hold the block. The response register is three cycles after the request
-register.
+Neighbor reads: a request reads the block's MSB word and its group's LSB
+word, two macros in one cycle. When both lie in the same macro the request
+takes two cycles and ``pr_nbr_req_ready`` drops for one. The port keeps the
+last LSB word that it read (slot, group and word), and a later request of
+the same group takes the lanes from it instead of the macro. Every write of
+that group's LSB word and every change of a combining entry of that group
+drops the kept word, so it is never older than the macro. Words are
+forwarded from the assembly register, the combining entries and the words
+waiting for a write, youngest first. The response register is three cycles
+after the request register.
 
 Per macro, neighbor reads win over writes and writes over loop-filter reads.
 The loop-filter reader prefetches into a small buffer, so the stream keeps
-its rate when it loses the macro for a few cycles.
+its rate when it loses the macro for a few cycles. A slot holds exactly one
+VPDU: the port serves the blocks of the VPDU that is assigned to the slot,
+and samples of older VPDUs come from the prediction engine's edge buffers.
 
 Access count per macro
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every macro is single ported, so its accesses per VPDU must stay under the
-960-cycle budget. The MSB words of a group lie in four macros and the LSB
-words rotate, so each macro carries a quarter of every kind.
+960-cycle budget. The MSB words of every row and column of four blocks, and
+the LSB words of every row and column of four groups, lie in four different
+macros, so each macro carries about a quarter of every kind.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - access (per VPDU, per macro)
-     - typical VPDU
-     - worst (8x8 intra, 4x4 chroma)
+     - 16x16 and 32x32 CUs
+     - 8x8 intra, 4x4 chroma
    * - MSB writes
      - 96
      - 96
    * - LSB reads at allocation and LSB writes
      - 48
-     - 64
+     - 72
    * - MSB reads for partial blocks
      - 0
      - 0
@@ -259,18 +308,23 @@ words rotate, so each macro carries a quarter of every kind.
      - 120
    * - neighbor reads, MSB
      - about 40
-     - 310
-   * - neighbor reads, LSB after the port's cache
+     - about 304
+   * - neighbor reads, LSB after the port's kept word
      - about 20
-     - 190
+     - about 180
    * - total
      - about 324
-     - 780
+     - about 772
 
-The worst case counts 64 records of 8x8 luma with 4x4 chroma: each reads
+The dense case counts 64 records of 8x8 luma with 4x4 chroma: each reads
 five blocks above and four to the left in luma and three and two in each
-chroma component, 1,240 reads a VPDU, of which the LSB cache catches about
-two fifths. 780 accesses leave 180 cycles of the 960 for conflicts.
+chroma component, 1,216 reads a VPDU, of which the kept LSB word catches
+about two fifths. Layouts of 4x8 CUs and thin ISP parts add a partial-block
+merge read for every chroma block and run over the budget. They are not
+sustainable at eight samples a cycle for a second reason too: each record
+sends both beats of every block that it touches, so a VPDU of 4x8
+single-tree CUs takes 1,024 beat pairs. The workload section states how
+much slower such content runs.
 
 Dependency loop
 ~~~~~~~~~~~~~~~
