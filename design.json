@@ -28,7 +28,15 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=dense +seed=2",
+      "+test=cases +seed=3",
+      "+test=latency +seed=4",
+      "+test=rst_core +seed=5",
+      "+test=rst_axi +seed=6",
+      "+test=csr +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vps_ref.py",

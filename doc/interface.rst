@@ -407,8 +407,11 @@ for each component of the record (luma, Cb, Cr), for each block that the
 record's rectangle touches, in block index order, two beats, rows 0 and 1
 then rows 2 and 3. Sample i of a beat (row-major, four samples a row) is in
 bits 16i+15 to 16i of ``tx_res_data`` and 10i+9 to 10i of ``pr_pred_data``.
-The two streams are joined: a pair is taken when both are valid, and
-``tx_res_ready`` and ``pr_pred_ready`` rise together.
+The two streams are joined: a pair is taken when both beats have arrived.
+Each stream has its own input buffer and ready, so one engine can run a
+beat or two ahead of the other. A ready falls when its buffer is full, and
+a ready that is low rises only in a cycle in which the other stream's buffer
+also has room.
 
 The reconstructed sample is ``min(max(res + pred, 0), 1023)``. Samples of a
 block that lie outside the record's rectangle are ignored, and the block
@@ -418,15 +421,21 @@ Neighbor port
 -------------
 
 A request names a slot and a block of the VPDU that the slot holds. The
-response comes exactly three cycles after the request transfer, with the
-block's current samples. A block changes when the second beat pair of a
-record that touches it is taken; a request transferred six or more cycles
-after that pair returns the new contents, and one transferred earlier
-returns the old or the new contents. Requests may come every cycle while
-``pr_nbr_req_ready`` is high. ``pr_nbr_req_ready`` is low in reset, and can
-be low for one cycle after a request whose block's two words lie in the same
-macro. There is no response ready; the engine must take every response. A
-response that is due while ``rst_n`` is asserted is dropped.
+response is valid at the fourth rising edge after the edge that transfers
+the request, and carries the block's current samples. A block changes when
+the second beat pair of a record that touches it is taken. Without
+contention (no other neighbor request between that pair and the request), a
+request transferred five or more cycles after the pair returns the new
+contents. Under neighbor traffic a write can wait for its macro, since
+neighbor reads win; with requests in at most half of the cycles, a request
+transferred six or more cycles after the pair returns the new contents.
+A request transferred earlier returns the old or the new contents.
+
+Requests may come every cycle while ``pr_nbr_req_ready`` is high.
+``pr_nbr_req_ready`` is low in reset, and can be low for one cycle after a
+request whose block's MSB and LSB words lie in the same macro. There is no
+response ready; the engine must take every response. A response that is due
+while ``rst_n`` is asserted is dropped.
 
 So the last sample of a record can be read back by the dependent record's
 request at most nine cycles after its last beat pair is taken.
@@ -537,8 +546,8 @@ Requests that meet
    * - a write, a neighbor read and a loop-filter read of one macro
      - neighbor read first, then the write, then the loop-filter read
    * - a parser write and a transform read of one coefficient macro
-     - the write goes first, and the read waits while the parser writes
-       that macro
+     - the write goes first and the read waits; ``ps_coef_ready`` then
+       drops for one cycle, so the read gets the macro
    * - a parser beat and the bank handoff
      - the beat after ``ps_coef_vpdu`` goes to the other bank, and waits
        with ready low until that bank is free

@@ -184,9 +184,11 @@ The read sequencer takes one record at a time from its copy of the
 transform descriptors, computes the record's word range from the running
 word count of the VPDU, waits for the record's end beat, and reads one word
 a cycle. The read data passes a two-stage output register to ``tx_coef``.
-A parser write to the same macro in the same cycle wins, and the read waits
-while the parser keeps writing that macro. This happens only when the
-transform reads the parser's own bank, a record or two behind it.
+A parser write to the same macro in the same cycle wins, and the read
+waits. After such a cycle ``ps_coef_ready`` drops for one cycle so that the
+read gets the macro, since a parser writing every cycle would otherwise hold
+it for a whole macro's worth of words. This happens only when the transform
+reads the parser's own bank, a record or two behind it.
 
 Reconstruction
 ~~~~~~~~~~~~~~
@@ -254,10 +256,12 @@ Each macro so holds 192 MSB rows and 48 LSB rows, 240 of its 256.
 
 Writes: a block with a full mask writes its MSB word directly. A block with
 a partial mask first reads its MSB word and merges. LSB lanes go through a
-two-entry write-combining buffer keyed by slot and group; an entry that is
+four-entry write-combining buffer keyed by slot and group; an entry that is
 allocated reads the group's LSB word first, so lanes that other records
-wrote survive, and is written out when all four lanes are in, when a third
-group needs an entry, or at the end of the VPDU. An entry, and every word
+wrote survive, and is written out when all four lanes are in, when a fifth
+group needs an entry, or at the end of the VPDU. Four entries, not two, are
+needed because small CUs write luma, Cb and Cr groups in turn, and with two
+entries they evict each other and back up the write queue. An entry, and every word
 that waits for its macro write, stays in the forwarding set until the write
 is done, so a neighbor read never finds a block in neither the registers nor
 the macro.
@@ -270,8 +274,9 @@ the same group takes the lanes from it instead of the macro. Every write of
 that group's LSB word and every change of a combining entry of that group
 drops the kept word, so it is never older than the macro. Words are
 forwarded from the assembly register, the combining entries and the words
-waiting for a write, youngest first. The response register is three cycles
-after the request register.
+waiting for a write, youngest first. The request register is loaded at the
+transfer edge and the response register three edges later, so the engine
+samples the response at the fourth edge.
 
 Per macro, neighbor reads win over writes and writes over loop-filter reads.
 The loop-filter reader prefetches into a small buffer, so the stream keeps
@@ -340,13 +345,13 @@ When record n+1 reads samples of record n, it waits for the loop:
    * - 0
      - last beat pair of record n taken at the ports
    * - 1
-     - skid register
-   * - 2
      - add and clip
-   * - 3
+   * - 2
      - assembly register; update message leaves
-   * - 4
+   * - 3
      - crossing register (``vps_pipe``)
+   * - 4
+     - update register of the scoreboard
    * - 5
      - busy bits cleared
    * - 6
@@ -411,3 +416,121 @@ lockup latches.
 
 Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
 clocks at 10 ns).
+
+Floorplan
+---------
+
+The block is a strip in one row of upright macros. Turned macros would
+allow the customer's strip of about 5:1, but the turned-macro trial failed
+at pin access (see the run record of that trial), so the macros stand as
+drawn and the strip comes out near 4:1. The README states this as a
+deviation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - core height
+     - 6 um south band + 84 um macro + 10 um north band, rounded to rows:
+       100.2 um
+   * - core area
+     - standard-cell area / 0.50 + 10 macros of 16.72 x 84 um
+       (14,045 um2)
+   * - core width
+     - core area / core height, about 390 um at the synthesized area
+   * - north band
+     - 10 um, of which the cut takes a tenth of the free area, about 6.5 um
+   * - channel
+     - 10 um between the two macros of a pair
+   * - die
+     - core plus four rows (1.08 um) on every side
+
+West to east the strip holds the CSR, walker and scoreboard, the three
+coefficient pairs, the transform and prediction queues, the two sample
+pairs and the reconstruction lanes. Each span is given the area of its
+units' share of the cells at the target utilization, plus its macros, and
+the spans are then scaled to the core width. The floorplan script prints
+the spans from the netlist it reads.
+
+A pair is two macros that face one 10 um channel: the west macro is
+mirrored (MY) so that its pins face east, the east one stands as drawn
+(R0). A fakeram has its read pins on the lower half of its edge and its
+write pins on the upper half, so write data comes down into the channel
+from the north pins and read data leaves it to the south. Coefficient pair
+k holds macro k of bank A and bank B, so one set of channel registers
+serves both banks. The channel is placement area for the registers and
+logic that belong at the pins (flags, zero fill and address logic of the
+coefficient pairs, combining, forwarding and loop-filter logic of the
+sample pairs).
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - ports
+     - edge, layer
+     - place
+   * - ``ps_syn_*``
+     - north, M5
+     - above the west span
+   * - ``ps_coef_*``
+     - north, M5
+     - above the coefficient pairs
+   * - ``clk``
+     - north, M5
+     - middle of the edge
+   * - ``tx_coef_*``
+     - south, M5
+     - under the coefficient pairs
+   * - ``tx_desc_*``, ``pr_desc_*``
+     - south, M5
+     - under the queues
+   * - ``pr_nbr_*``
+     - south, M5
+     - under the sample pairs
+   * - ``tx_res_*``, ``pr_pred_*``
+     - south, M5
+     - under the reconstruction lanes
+   * - ``lf_*``
+     - east, M4
+     - below the cut line
+   * - ``axi_*``, ``irq``, resets, ``clk_axi``, ``scan_*``
+     - west, M4
+     - below the cut line
+
+The cut moves the north edge south by the cut depth. North pins keep their
+x positions and order, and no east or west pin lies in the band that the
+cut removes.
+
+Utilization is a global figure, so the floorplan check also measures the
+density outside the channels, which must stay at or below 60% in the base.
+
+Power grid
+----------
+
+Rails run on M1 and M2. Each macro gets an M5 grid over its M4 supply
+stripes. The main grid runs on M8 and M9, with via stacks down through M3
+to M7 to the rails and the macro grids. Signals use M1 to M7 only. The
+static drop must stay within 3% a rail, with 3 mW for each macro. The block
+is fed over its M9 straps, so the SoC's own drop comes on top of this
+figure, and its share of the SoC budget is the SoC's to set.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge. A balanced tree (equal wire
+length and buffer depth) drives about eight taps along the strip at
+mid-height, and local trees from the taps reach their registers at one
+target latency. A plain trunk with taps every 50 um would put the end taps
+100 ps or more behind the middle one, and port registers at both ends would
+miss the window of 5% of the period (54 ps) from the mean arrival that
+sign-off holds on ASAP7. The SRAM clock pins are taken off the net before
+the tree is built and hung on the register tree after it, so they are not
+put on a tree of their own. ``clk_axi`` has a small tree at the west end,
+padded to the same latency. Every port register must lie within 54 ps of
+the mean arrival, and the clock-tree report of the flow prints each port
+register's spread.

@@ -677,6 +677,19 @@ module vps
 
   assign status = {recon_slot, parser_bank, idle};
 
+  // VPDU COUNT
+  // A VPDU counts once its final beat has left the port, not when it enters
+  // the port register.
+  logic vpdu_streamed;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      vpdu_streamed <= 1'b0;
+    end else begin
+      vpdu_streamed <= lf_valid && lf_ready && lf_last;
+    end
+  end
+
   // REGISTERS
   vps_csr csr (
     .clk_axi       (clk_axi),
@@ -705,7 +718,7 @@ module vps
     .ctrl_enable   (ctrl_enable),
     .ev_syntax     (err_syntax),
     .ev_coef       (err_coef),
-    .cnt_vpdu      (vpdu_done),
+    .cnt_vpdu      (vpdu_streamed),
     .cnt_record    (issue),
     .cnt_stall     (stall_cycle),
     .status        (status)

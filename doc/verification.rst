@@ -1,0 +1,325 @@
+Verification plan
+=================
+
+The top-level testbench ``tb/vps_tb.sv`` plays every unit around ``vps``: the
+parser, the transform engine, the prediction engine, the loop filter and an
+AXI4-Lite master. It is written from the interface note and the
+specification, and it checks the design only at its ports and registers.
+The expected records, dependencies and samples come from the reference model
+``model/vps_ref.py``, which is written from the same documents and uses the
+Python standard library alone.
+
+Reference model
+---------------
+
+The model walks the syntax words of a case as the interface note describes:
+the split stack, the VPDU rules at 128, the order 0, 2, 1, 3 after a binary
+vertical split of the CTU, dual trees, 64x64 pieces, ISP parts, CCLM luma and
+chroma records, the ``first``, ``last``, ``ctu_last``, ``slot``, ``ctu`` and
+``seq`` fields, and every rejection rule. For each record it allocates the
+coefficient words, lists the blocks and masks in reconstruction order, and
+finds the latest earlier record that its prediction reads under the issue
+rules. It also lists the neighbor blocks that a prediction engine would read
+through the port.
+
+From these it writes one case file per stream into ``tests/cases/``. The
+files are generated and say so in their first line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - line
+     - content
+   * - ``S``
+     - syntax word, and 1 if the walker must reject it
+   * - ``C``
+     - coefficient beat: ``we``, address, ``last``, ``vpdu``, and the
+       record that the end beat closes (-1 for none)
+   * - ``P``, ``B``
+     - parser pause; barrier with the expected ``ERR`` bits, the records and
+       VPDUs finished before it, and flags for register checks
+   * - ``R``
+     - expected descriptor, the record it waits for, an extra prediction
+       delay, a missing-record flag, its VPDU and its neighbor requests
+   * - ``A``
+     - a record whose words must all be on ``tx_coef`` before a given
+       syntax item is taken
+   * - ``V``
+     - VPDU position, slot, last record and the checksum of its 768
+       loop-filter beats
+
+Coefficient data, residuals and predictions are hashes of the beat's
+position, the record's coefficient words and its descriptor. The bench and
+the model compute the same functions, so the samples never have to be
+stored. ``python3 model/vps_ref.py`` writes the files,
+``python3 model/vps_ref.py --check`` regenerates them and fails on any
+difference, and ``--stats`` prints the statistics that the workload note
+quotes.
+
+Testbench
+---------
+
+Both clocks come from one process, so every ``clk_axi`` rising edge is a
+``clk`` rising edge. Resets are driven at clock falling edges and sampled
+synchronously. ``scan_en`` and ``scan_in`` are 0, and the instance keeps its
+default ``DESC_DEPTH``. A cycle count in the bench is a count of ``clk``
+rising edges, and a transfer is dated by the edge at which valid and ready
+are both sampled high. "n cycles after" means n edges later.
+
+The engines:
+
+- The parser sends the items of the case in bitstream order. It either keeps
+  an output register of eight entries for each stream, or offers the next
+  item only after the one before it is taken (the strict source of the
+  protocol models).
+- The transform engine checks each descriptor, then every word of the record
+  in address order against what the parser wrote in that use of the bank,
+  zero for words not written, and ``tx_coef_last`` on the last. The first
+  word must follow the record's end beat. Residual beat j of a record is a
+  hash of the words up to j.
+- The prediction engine checks each descriptor and reads the record's
+  neighbor blocks one a cycle. Every answer must come exactly three cycles
+  after its request and hold each block as of six cycles before the request,
+  or, for a block changed since then, its old or new contents. Prediction
+  beats follow the last answer.
+- Residual and prediction beats are taken as pairs. ``tx_res_ready`` and
+  ``pr_pred_ready`` must be equal. The bench keeps a copy of both slots,
+  changed at the second pair of a block, and merged through each record's
+  masks.
+- The loop filter checks the position, order, ``lf_last`` and samples of
+  every beat against that copy, and the checksum of each VPDU against the
+  model.
+- The AXI4-Lite master keeps one write and one read in flight, sends a write
+  address and its data in either order, and checks every answer.
+
+The bench also checks, on every run:
+
+- the descriptor sequence on both ports, field by field
+- that a record's descriptor appears only six or more cycles after the last
+  pair of the record that it waits for, so its neighbors are readable
+- that the first record of a CTU appears only after the CTU two before it
+  is reconstructed
+- that a record of a new VPDU takes no pair before its slot has streamed,
+  and a VPDU streams only after its last record
+- that valid stays high with its data stable until the transfer, on every
+  output stream
+- that ``pr_nbr_req_ready`` is low only in reset or in the cycle after a
+  request whose two words lie in one macro
+- that every port of a domain is quiet from four cycles after its reset is
+  sampled low until it is sampled high, and no neighbor answer comes in the
+  core reset
+- the counters, ``STATUS`` and ``ERR`` at the end of each stream
+- a watchdog on the run length and on 20,000 cycles without a transfer
+
+Runs
+----
+
+Each run is one ``plusargs`` entry in ``design.json``. The ``cases`` run
+plays several streams with a core reset between them, so that each starts
+from sequence number 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - run
+     - streams and engines
+     - review findings
+     - protocol model cases
+   * - ``workload``
+     - the sustained workload of the workload note; prints
+       ``FIGURE vpdu_cycles``
+     - R11, R20, R27
+     -
+   * - ``dense``
+     - an intra picture, a CTU of 4x8 ISP CUs and one of 4x8 inter CUs;
+       prints their figures
+     - R28
+     -
+   * - ``cases``
+     - the review streams with random engine stalls; then 4x8 and 8x4
+       CUs in bitstream order from the strict source with slow engines;
+       the protocol model cases; the densest intra VPDU, which prints
+       ``FIGURE worst_vpdu_cycles``
+     - R1 to R8, R10, R18, R21 to R23, R29
+     - 1 to 4
+   * - ``latency``
+     - chains of intra CUs that each read the one before, with engines that
+       are always ready; a probe of each record's last block six cycles after
+       its last pair; every third record holds its last beat and probes the
+       half-written block; prints ``FIGURE loop_cycles``
+     - R11, R26
+     - 5
+   * - ``rst_core``
+     - ``rst_n`` alone in mid-traffic, with an ``IRQ_EN`` write in progress
+       and a neighbor answer due; register accesses during the reset; a
+       register read in the first ``clk_axi`` cycle after it and a
+       coefficient beat offered from the first ``clk`` cycle; reset values;
+       a second stream to its end
+     - R14, R16, R24, R25
+     -
+   * - ``rst_axi``
+     - ``rst_axi_n`` alone in mid-traffic, with a core register write in
+       progress; a core register read in the first cycle after it; the
+       stream runs on unchecked by the reset
+     - R24
+     -
+   * - ``csr``
+     - the walker held by ``CTRL.enable``; every rejection rule, each
+       followed by ``ERR.syntax`` and ``irq``; a VPDU closed one record
+       early and one closed with a record left over (``ERR.coef``); counters
+       and ``CMD.clear``; an event swept across the ``ERR`` clear and a
+       counter increment swept across ``CMD.clear``, both at each
+       ``clk_axi`` phase; strobes, write orders and unmapped addresses
+     - R15, R16
+     -
+
+Where each finding is met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - case
+   * - R1
+     - 4x8 and 8x4 inter CUs and chained 16x16 intra CUs from the strict
+       source, with both engines taking few descriptors (``cases``); at
+       ``DESC_DEPTH`` 8 through ``scripts/throughput.sh``
+   * - R2
+     - all-skip VPDUs between coded ones, and a whole skip CTU
+   * - R3
+     - a CTU that ends with a delayed 8x8 intra CU, followed by a 64x64
+       intra CU at (0,0)
+   * - R4
+     - CIIP CUs behind an intra CU, IBC CUs behind delayed inter CUs
+   * - R5
+     - CCLM in single-tree CUs and after the last luma CU of dual-tree VPDUs
+   * - R6
+     - horizontal and vertical ISP at 64, 32, 16, 8x16, 16x8, 16x4 and
+       8x8 (8x2 parts), in both trees
+   * - R7, R18
+     - 4x8 and 8x4 inter CUs, one of each pair coding its chroma word;
+       ternary splits down to 4-wide parts
+   * - R8
+     - an intra CTU with a late last CU, a one-CU skip CTU, then an intra CTU
+   * - R10, R21
+     - a CTU of 64 8x8 intra CUs with 4x4 chroma a VPDU; cycles reported
+   * - R11
+     - the loop assertion of ``latency`` and the workload figure
+   * - R14
+     - ``rst_core``
+   * - R15
+     - the two sweeps of ``csr``
+   * - R16
+     - register values after power-on and after ``rst_n`` with every
+       register changed; the bench cannot see flops behind a gate directly
+   * - R20
+     - every intra CU whose above-right or below-left samples are decoded
+       later, in all streams
+   * - R22, R23
+     - a dual-tree VPDU of 4x4 luma intra CUs; neighbor requests every cycle
+   * - R24, R25
+     - ``rst_axi`` and ``rst_core``
+   * - R26
+     - the held last beats of ``latency``
+   * - R27
+     - the workload with the parser one record ahead of the transform
+   * - R28, R29
+     - ``dense``; 128x128 and 128x64 CCLM CUs in ``cases``
+
+Protocol model cases 1 and 3 come from the strict source with engines
+that are always ready. Case 2 uses the same source with a transform engine
+that takes at most two descriptors ahead. Case 4 is in the ``cases`` review
+stream and case 5 in ``latency``. The models ran at ``DESC_DEPTH`` 8, which
+the bench reaches only through the throughput script.
+
+Throughput script
+-----------------
+
+``scripts/throughput.sh`` copies the bench to ``build/throughput``, sets
+``DESC_DEPTH`` to 8, 16 and 24 in the copy, builds each with Verilator and
+plain models of the two kit cells that the RTL names, and runs ``workload``
+and ``cases``. It prints each figure and fails when a run fails or an
+average is over 960 cycles a VPDU.
+
+Results
+-------
+
+With the RTL as it stands every run fails at its first neighbor answer. The
+design sets ``pr_nbr_rsp_valid`` high at the fourth rising edge after the
+request transfer, where the bench expects it at the third. We read the
+interface note's "exactly three cycles after the request transfer" with the
+note's own convention, in which a transfer happens at the edge at which valid
+and ready are high, and with its statement that a record's last sample can be
+read back at most nine cycles after its last pair (six plus three). The
+specification's "the response register is three cycles after the request
+register" can be read as the design reads it, one cycle later at the port.
+The check stays until the two documents and the RTL agree.
+
+A copy of the bench whose only change is an answer latency of four passes
+every run on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - with the latency at four
+     - figures
+   * - ``workload``
+     - pass
+     - ``vpdu_cycles`` 945 (also 945 at ``DESC_DEPTH`` 8 and 24)
+   * - ``dense``
+     - pass
+     - ``dense_vpdu_cycles`` 1,827, ``isp_4x8_vpdu_cycles`` 6,536,
+       ``inter_4x8_vpdu_cycles`` 1,010
+   * - ``cases``
+     - pass (also at ``DESC_DEPTH`` 8 and 24)
+     - ``worst_vpdu_cycles`` 2,694
+   * - ``latency``
+     - pass
+     - ``loop_cycles`` 10 (mean 9 over 624 dependent records)
+   * - ``rst_core``
+     - pass
+     -
+   * - ``rst_axi``
+     - pass
+     -
+   * - ``csr``
+     - pass
+     - writes answered 6 cycles after the slave sees them; ``ERR`` events
+       kept from 1 cycle after that, ``VPDU_COUNT`` increments from 3
+
+The seven runs take about 15 s of simulation together.
+
+Readings of the interface note
+------------------------------
+
+Some rules leave a choice. The bench takes these readings:
+
+- A residual or prediction beat is transferred by its own valid and ready,
+  and beat k of each stream form pair k, taken when the later of the two is.
+  Independent engines cannot see each other's valid, so "a pair is taken
+  when both are valid" is read as the join inside ``vps``. "Rise together"
+  is checked as: a ready never rises while the other is low.
+- The boundary and skid registers may hold two beats of a VPDU that waits for
+  its slot, and the loop-filter prefetch and output registers may hold the
+  last eight beats of the VPDU that leaves it. The slot rule is checked
+  outside those allowances.
+- An event "n cycles after" a transfer is sampled at the n-th rising edge
+  after the edge of the transfer. This dates the neighbor answer, the loop
+  and the reset windows.
+- A record is readable at the neighbor port six cycles after its last pair,
+  so its dependent record's descriptor may not appear earlier than that.
+- The ``ctu`` bit counts CTU words including the one that opens the CTU, so
+  the first CTU after reset has ``ctu`` 1, while ``slot`` and ``seq`` start
+  at 0.
+- Between VPDUs ``STATUS`` bit 2 may name the last slot or the next one, and
+  is not checked.
+- A ternary split of any node with a side of 128 is rejected, as in H.266.
+  The interface note names only a split of the side of 128; no case uses
+  the other direction.
+- A split or CU word between CTUs, after the last node of a CTU, is
+  rejected; no case uses it.

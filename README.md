@@ -1,0 +1,65 @@
+# Macapa-VPS
+
+Macapa-VPS (`vps`) is the VPDU pipeline sequencer and sample buffer of an
+8K VVC decoder. It walks each 128x128 CTU's coding tree into records inside
+64x64 VPDUs, issues them to the transform and prediction engines once their
+intra neighbors are reconstructed, keeps coefficients in a ping-pong of two
+banks, adds residuals to predictions in eight lanes, and holds two VPDUs of
+reconstructed samples for neighbor reads and the loop filter. It is one flat
+block in ASAP7 with ten `fakeram_256x128` macros, closed at 933 MHz
+(1,072 ps).
+
+![layout](runs/layout.png)
+
+## Status
+
+STATUS_TABLE
+
+## Deviations
+
+- The outline is about 3.9:1, not the customer's 5:1. Turned macros failed
+  pin access in the turned-macro trial (runs/r13_turned_macros.rst), and a
+  5:1 core of the same area would be 89 um tall, less than the 100 um that
+  an upright macro and its bands need.
+- The block maps to about 100,000 cells, not the 50,000 of the first
+  estimate. The availability maps, the coefficient flags and the sample
+  buffer's forwarding dominate, and the descriptor queues that were to set
+  the size hold only about 5% of the cells. `DESC_DEPTH` is set to 8, the
+  value nearest the estimate.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | reference model and the two Murphi protocol models |
+| `tests/cases/` | stimulus and expected files written by the reference model, and bad inputs for the project's own checks |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the turned-macro trial |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, design review, models, verification plan, workload |
+| `runs/` | run table, run records, layout pictures and report excerpts |
+
+## Tools
+
+The flow needs Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout,
+Verilator, Icarus Verilog, rumur (for `make model`), the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and the `signoff`
+command, which is the project's sign-off. Only a run of `signoff` that ends
+in SIGNOFF PASS signs the design off.
+
+## Use
+
+```
+make ci                  # the test command: signoff's lock, design and bench checks,
+                         # the flow through global placement, the early sign-off run
+                         # and the floorplan and scan check
+make model               # the protocol models (outside CI, a few minutes)
+make throughput          # the sustained workload at DESC_DEPTH 8, 16 and 24
+make signoff             # every stage to GDS, the hand-off views and a whole sign-off run (hours)
+```
+
+`build/` is created by the flow. Each stage writes its database under
+`build/vps/STAGE/` and is redone when the content of its inputs changes.
