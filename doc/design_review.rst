@@ -236,3 +236,22 @@ verification plan).
      - low
      - Each piece gives its luma record and then its chroma record.
      - bench run ``test=cases`` (128x128 CCLM CU)
+   * - R30
+     - A CTU word arrives while a record of the parity that it would open
+       still waits in the scoreboard's input register. Its count is zero,
+       the walker opens the CTU, and the waiting record then sets bits in
+       the reused map.
+     - medium
+     - The walker's CTU rule also waits while the scoreboard's input
+       register holds a record of that parity.
+     - both protocol models (variant 3 fails without it)
+   * - R31
+     - The coefficient buffer takes a copy of every descriptor that the
+       transform takes and cannot push back, so its copy store could
+       overflow.
+     - medium
+     - The copies are bounded by the records issued and not reconstructed,
+       at most ``DESC_DEPTH`` in the reconstruction queue plus those in
+       reconstruction. The store holds 32, enough for a depth of 24.
+     - throughput script, ``workload`` and ``cases`` at ``DESC_DEPTH`` 24;
+       no case fills the store on purpose

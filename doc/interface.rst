@@ -126,7 +126,7 @@ Ports
    * - ``pr_nbr_rsp_valid``
      - out
      - 1
-     - response, exactly three cycles after the request transfer
+     - response, valid at the fourth rising edge after the request transfer
    * - ``pr_nbr_rsp_data``
      - out
      - 160

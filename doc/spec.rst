@@ -365,7 +365,7 @@ When record n+1 reads samples of record n, it waits for the loop:
 
 The dependent record's descriptor is therefore valid at most ten cycles
 after the last beat pair of the record that it depends on. The prediction
-engine then reads its neighbors (three cycles each, pipelined) and starts
+engine then reads its neighbors (four cycles each, pipelined) and starts
 its prediction. With the engine latencies of the workload the whole loop is
 about 22 cycles.
 

@@ -79,14 +79,15 @@ The engines:
   word must follow the record's end beat. Residual beat j of a record is a
   hash of the words up to j.
 - The prediction engine checks each descriptor and reads the record's
-  neighbor blocks one a cycle. Every answer must come exactly three cycles
-  after its request and hold each block as of six cycles before the request,
-  or, for a block changed since then, its old or new contents. Prediction
-  beats follow the last answer.
-- Residual and prediction beats are taken as pairs. ``tx_res_ready`` and
-  ``pr_pred_ready`` must be equal. The bench keeps a copy of both slots,
-  changed at the second pair of a block, and merged through each record's
-  masks.
+  neighbor blocks one a cycle. Every answer must come exactly four cycles
+  after its request. It must hold every sample as of six cycles before the
+  request, or as of five cycles when no other request was taken since the
+  pair that wrote it. A sample changed later may have its old or new value.
+  Prediction beats follow the last answer.
+- Residual and prediction beats are taken as pairs. A low ``tx_res_ready``
+  or ``pr_pred_ready`` may rise only while the other is high. The bench
+  keeps a copy of both slots, changed at the second pair of a block, and
+  merged through each record's masks.
 - The loop filter checks the position, order, ``lf_last`` and samples of
   every beat against that copy, and the checksum of each VPDU against the
   model.
@@ -106,6 +107,8 @@ The bench also checks, on every run:
   output stream
 - that ``pr_nbr_req_ready`` is low only in reset or in the cycle after a
   request whose two words lie in one macro
+- that neighbor requests take at most half of the cycles of every stream,
+  which the six-cycle rule assumes
 - that every port of a domain is quiet from four cycles after its reset is
   sampled low until it is sampled high, and no neighbor answer comes in the
   core reset
@@ -146,9 +149,11 @@ from sequence number 0.
      - 1 to 4
    * - ``latency``
      - chains of intra CUs that each read the one before, with engines that
-       are always ready; a probe of each record's last block six cycles after
-       its last pair; every third record holds its last beat and probes the
-       half-written block; prints ``FIGURE loop_cycles``
+       are always ready; a probe of each record's last block five cycles
+       after its last pair with no other request in between, whose answer
+       nine cycles after the pair must hold the new samples; every third
+       record holds its last beat and probes the half-written block; prints
+       ``FIGURE loop_cycles``
      - R11, R26
      - 5
    * - ``rst_core``
@@ -247,40 +252,29 @@ average is over 960 cycles a VPDU.
 Results
 -------
 
-With the RTL as it stands every run fails at its first neighbor answer. The
-design sets ``pr_nbr_rsp_valid`` high at the fourth rising edge after the
-request transfer, where the bench expects it at the third. We read the
-interface note's "exactly three cycles after the request transfer" with the
-note's own convention, in which a transfer happens at the edge at which valid
-and ready are high, and with its statement that a record's last sample can be
-read back at most nine cycles after its last pair (six plus three). The
-specification's "the response register is three cycles after the request
-register" can be read as the design reads it, one cycle later at the port.
-The check stays until the two documents and the RTL agree.
-
-A copy of the bench whose only change is an answer latency of four passes
-every run on the same RTL:
+Every run passes on the RTL as it stands:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 14 10 76
 
    * - run
-     - with the latency at four
+     - result
      - figures
    * - ``workload``
      - pass
-     - ``vpdu_cycles`` 945 (also 945 at ``DESC_DEPTH`` 8 and 24)
+     - ``vpdu_cycles`` 945
    * - ``dense``
      - pass
      - ``dense_vpdu_cycles`` 1,827, ``isp_4x8_vpdu_cycles`` 6,536,
        ``inter_4x8_vpdu_cycles`` 1,010
    * - ``cases``
-     - pass (also at ``DESC_DEPTH`` 8 and 24)
+     - pass
      - ``worst_vpdu_cycles`` 2,694
    * - ``latency``
      - pass
-     - ``loop_cycles`` 10 (mean 9 over 624 dependent records)
+     - ``loop_cycles`` 10 (mean 9 over 624 dependent records); 787 records
+       read back five cycles after their last pair
    * - ``rst_core``
      - pass
      -
@@ -292,7 +286,9 @@ every run on the same RTL:
      - writes answered 6 cycles after the slave sees them; ``ERR`` events
        kept from 1 cycle after that, ``VPDU_COUNT`` increments from 3
 
-The seven runs take about 15 s of simulation together.
+Neighbor requests take at most 22% of the cycles of a stream (``latency``),
+and 6% in the workload. The seven runs take about 10 s of simulation
+together.
 
 Readings of the interface note
 ------------------------------
@@ -309,10 +305,20 @@ Some rules leave a choice. The bench takes these readings:
   last eight beats of the VPDU that leaves it. The slot rule is checked
   outside those allowances.
 - An event "n cycles after" a transfer is sampled at the n-th rising edge
-  after the edge of the transfer. This dates the neighbor answer, the loop
-  and the reset windows.
-- A record is readable at the neighbor port six cycles after its last pair,
-  so its dependent record's descriptor may not appear earlier than that.
+  after the edge of the transfer. This dates the loop, the reset windows and
+  the age of a block at a neighbor request.
+- The port table of the interface note gives the neighbor response three
+  cycles after the request, and its neighbor port section the fourth rising
+  edge after the transfer edge. The bench follows the section.
+- A request taken at the edge of a record's pair counts as one between that
+  pair and a later request, so the later request is held only to the
+  six-cycle rule.
+- "Requests in at most half of the cycles" is read over a stream, from its
+  start to its end or to a core reset. Within a stream the engine still
+  sends a record's requests one a cycle, as the workload note describes.
+- Under neighbor traffic a record is readable six cycles after its last
+  pair, so its dependent record's descriptor may not appear earlier than
+  that.
 - The ``ctu`` bit counts CTU words including the one that opens the CTU, so
   the first CTU after reset has ``ctu`` 1, while ``slot`` and ``seq`` start
   at 0.

@@ -2,7 +2,7 @@
 module vps
   import vps_pkg::*;
 #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         clk_axi,

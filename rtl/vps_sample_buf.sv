@@ -652,7 +652,12 @@ module vps_sample_buf (
         combine_row[e] <= lsb_row(lsb_entry.slot, lsb_entry.index);
         combine_lanes[e] <= 4'd1 << lsb_lane;
         combine_mask[e] <= 64'(lsb_entry.mask) << (16 * lsb_lane);
-        combine_data[e][32 * lsb_lane +: 32] <= lsb_entry.lsb;
+        // Lane by lane, so every part-select has a constant offset
+        for (int l = 0; l < 4; l++) begin
+          if (lsb_lane == 2'(l)) begin
+            combine_data[e][32 * l +: 32] <= lsb_entry.lsb;
+          end
+        end
       end else begin
         if (lsb_target[e]) begin
           combine_lanes[e][lsb_lane] <= 1'b1;

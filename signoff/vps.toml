@@ -1,6 +1,9 @@
 include = "signoff/vps.limits.toml"
 design = "design.json"
 
+# About 100,000 cells with ten macros
+patience = 2
+
 [files]
 synth = "build/vps/synth/vps.v"
 odb = "build/vps/final/vps.odb"
@@ -8,6 +11,8 @@ gds = "build/vps/final/vps.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# MODES
 
 [[mode]]
 name = "func"
@@ -17,8 +22,10 @@ sdc = ["constraints/vps_func.sdc"]
 name = "shift"
 sdc = ["constraints/vps_shift.sdc"]
 
+# SCAN
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the power grid and stitched after placement; the RTL ties scan_out low"

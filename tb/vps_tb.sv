@@ -662,9 +662,11 @@ module vps_tb;
   int req_entry;         // ring entry, or -1 for a probe
   int req_block;
   int req_slot;
+  int req_record;
   longint probe_due [64];
   int probe_slot [64];
   int probe_block [64];
+  int probe_record [64];  // record whose last pair the probe reads back, or -1
   int probe_head;
   int probe_count;
   longint answer_due [16];
@@ -676,10 +678,14 @@ module vps_tb;
   logic [15:0] answer_known_now [16];
   logic [15:0] answer_known_before [16];
   longint answer_age [16][16];
+  logic [15:0] answer_quiet [16];   // no other request since the pair that wrote the sample
   int answer_head;
   int answer_count;
   longint last_request_fire;
   int last_request_block;
+  int readback_count;
+  longint share_cycles;
+  longint share_requests;
 
   // SAMPLE SHADOW
   logic [9:0] shadow_now [2][384][16];
@@ -721,6 +727,17 @@ module vps_tb;
   logic answer_due_in_reset;
   longint reset_release;
   logic coef_offered_after_reset;
+
+  // The six-cycle rule assumes requests in at most half of the cycles, so every stream is checked against that.
+  task automatic check_request_share();
+    if (share_requests > 0) begin
+      $display("neighbor requests in %0d of %0d cycles of %s", share_requests, share_cycles, case_name);
+      if (2 * share_requests > share_cycles)
+        fail($sformatf("neighbor requests in %0d of %0d cycles of %s, over half", share_requests, share_cycles, case_name));
+    end
+    share_cycles = 0;
+    share_requests = 0;
+  endtask
 
   task automatic core_flush();
     item_next = 0;
@@ -876,6 +893,7 @@ module vps_tb;
       probe_due[tail] = cycle + 6;
       probe_slot[tail] = slot;
       probe_block[tail] = block;
+      probe_record[tail] = -1;
       probe_count++;
       split_hold_until = cycle + 12;
       split_record = r;
@@ -889,16 +907,18 @@ module vps_tb;
       if (probes && probe_count < 64) begin
         int tail;
         tail = (probe_head + probe_count) % 64;
-        probe_due[tail] = cycle + 6;
+        probe_due[tail] = cycle + 5;
         probe_slot[tail] = slot;
         probe_block[tail] = block;
+        probe_record[tail] = r;
         probe_count++;
       end
     end
   endtask
 
   // NEIGHBOR ANSWER CHECK
-  // Each sample must hold every pair taken six or more cycles before the request, and may hold a later one.
+  // Each sample must hold every pair taken six or more cycles before the request, or five with no other
+  // request since, and may hold a later one.
   task automatic check_answer(input int a);
     for (int half = 0; half < 2; half++) begin
       logic good;
@@ -909,10 +929,12 @@ module vps_tb;
       for (int sample = 0; sample < 8; sample++) begin
         int position;
         logic [9:0] got;
+        logic fresh;
         position = half * 8 + sample;
         got = pr_nbr_rsp_data[10*position +: 10];
+        fresh = answer_age[a][position] >= 6 || (answer_age[a][position] == 5 && answer_quiet[a][position]);
         if (answer_known_now[a][position] && got !== answer_now[a][position] &&
-            !(answer_age[a][position] < 6 && (!answer_known_before[a][position] || got === answer_before[a][position])))
+            !(!fresh && (!answer_known_before[a][position] || got === answer_before[a][position])))
           good = 1'b0;
         expected = {expected, answer_known_now[a][position] ? $sformatf(" %0d", answer_now[a][position]) : " -"};
         seen = {seen, $sformatf(" %0d", got)};
@@ -945,7 +967,8 @@ module vps_tb;
       if (in_reset) begin
         reset_low_run++;
         if (reset_low_run == 1) begin
-          answer_due_in_reset = last_request_fire >= cycle - 2 || (pr_nbr_req_valid && pr_nbr_req_ready);
+          check_request_share();
+          answer_due_in_reset = last_request_fire >= cycle - 3 || (pr_nbr_req_valid && pr_nbr_req_ready);
           core_flush();
           case_loaded = 1'b0;
         end
@@ -979,6 +1002,8 @@ module vps_tb;
         req_fire = pr_nbr_req_valid && pr_nbr_req_ready;
         lf_fire = lf_valid && lf_ready;
         if (syn_fire || coef_fire || txd_fire || txc_fire || res_fire || pred_fire || prd_fire || req_fire || lf_fire) last_progress = cycle;
+        if (case_loaded) share_cycles++;
+        if (req_fire) share_requests++;
 
         // first access after reset
         if (reset_release > 0 && cycle - reset_release == 1 && ps_coef_valid) coef_offered_after_reset = 1'b1;
@@ -1189,7 +1214,7 @@ module vps_tb;
         end
         if (pr_nbr_rsp_valid) begin
           if (answer_count == 0 || answer_due[answer_head] != cycle) begin
-            fail("pr_nbr_rsp_valid without a request three cycles before");
+            fail("pr_nbr_rsp_valid without a request four cycles before");
           end else begin
             int entry;
             check_answer(answer_head);
@@ -1204,7 +1229,7 @@ module vps_tb;
           end
         end else if (answer_count > 0 && answer_due[answer_head] == cycle) begin
           int entry;
-          fail($sformatf("no neighbor answer three cycles after the request for slot %0d block %0d",
+          fail($sformatf("no neighbor answer four cycles after the request for slot %0d block %0d",
                          answer_slot[answer_head], answer_block[answer_head]));
           // count it as answered, so that one late answer does not stop the run
           entry = answer_entry[answer_head];
@@ -1219,7 +1244,7 @@ module vps_tb;
         if (req_fire) begin
           int tail;
           tail = (answer_head + answer_count) % 16;
-          answer_due[tail] = cycle + 3;
+          answer_due[tail] = cycle + 4;
           answer_entry[tail] = req_entry;
           answer_slot[tail] = req_slot;
           answer_block[tail] = req_block;
@@ -1229,7 +1254,17 @@ module vps_tb;
           end
           answer_known_now[tail] = shadow_known[req_slot][req_block];
           answer_known_before[tail] = shadow_known_before[req_slot][req_block];
-          for (int p = 0; p < 16; p++) answer_age[tail][p] = cycle - shadow_time[req_slot][req_block][p];
+          for (int p = 0; p < 16; p++) begin
+            answer_age[tail][p] = cycle - shadow_time[req_slot][req_block][p];
+            answer_quiet[tail][p] = last_request_fire < shadow_time[req_slot][req_block][p];
+          end
+          if (req_entry < 0 && req_record >= 0) begin
+            if (cycle - t_last[req_record] != 5 || last_request_fire >= t_last[req_record])
+              fail($sformatf("read-back of record %0d sent %0d cycles after its last pair, last other request at cycle %0d",
+                             req_record, cycle - t_last[req_record], last_request_fire));
+            else
+              readback_count++;
+          end
           answer_count++;
           last_request_fire = cycle;
           last_request_block = req_block;
@@ -1429,6 +1464,7 @@ module vps_tb;
   task automatic drive_requests();
     if (!req_shown && force_probe) begin
       req_entry = -1;
+      req_record = -1;
       req_slot = 0;
       req_block = 0;
       req_shown = 1'b1;
@@ -1437,6 +1473,7 @@ module vps_tb;
     if (!req_shown) begin
       if (probe_count > 0 && cycle + 1 >= probe_due[probe_head]) begin
         req_entry = -1;
+        req_record = probe_record[probe_head];
         req_slot = probe_slot[probe_head];
         req_block = probe_block[probe_head];
         probe_head = (probe_head + 1) % 64;
@@ -1447,10 +1484,14 @@ module vps_tb;
           int entry, r;
           entry = (pq_head + i) % RING;
           r = pq_rec[entry];
+          // Hold other requests from two pairs before a probed last pair until its probe, so that the
+          // read-back meets no other request.
+          if (probes && (probe_count > 0 || (r != recon_rec && recon_beat >= rec_nbeats[recon_rec] - 3))) break;
           if (pq_sent[entry] < rec_nreq[r]) begin
             int address;
             address = req_addr[rec_req_off[r] + pq_sent[entry]];
             req_entry = entry;
+            req_record = r;
             req_slot = int'(rec_desc[r][47]) ^ ((address >> 9) & 1);
             req_block = address & 511;
             req_shown = 1'b1;
@@ -1679,6 +1720,7 @@ module vps_tb;
     while (!(records_done >= n_records && vpdus_done >= n_vpdus && item_next >= n_items && syn_count == 0 && coef_count == 0))
       @(negedge clk);
     wait_cycles(40);
+    check_request_share();
   endtask
 
   task automatic power_on();
@@ -1926,6 +1968,9 @@ module vps_tb;
                loop_count, loop_sum / loop_count, loop_max);
       $display("FIGURE loop_cycles %0d", loop_max);
     end
+    if (readback_count == 0) fail("no record read back five cycles after its last pair");
+    else $display("read-back: %0d records probed five cycles after their last pair with no other request, answered four cycles later",
+                  readback_count);
     read_value(ADDR_STALLS, stalls);
     if (stalls == 0) fail("STALL_COUNT 0 after chains of dependent records");
   endtask
@@ -1983,7 +2028,7 @@ module vps_tb;
     if (!(axi_bvalid && axi_bready)) fail("IRQ_EN write in progress when rst_n was asserted got no answer");
     else if (axi_bresp !== SLVERR) fail($sformatf("IRQ_EN write in progress when rst_n was asserted answered %0d, not SLVERR", axi_bresp));
     wait_cycles(2);
-    if (!answer_due_in_reset) fail("no neighbor request was taken in the two cycles before the core reset, so no answer fell due in it");
+    if (!answer_due_in_reset) fail("no neighbor request was taken in the three cycles before the core reset, so no answer fell due in it");
     wait_cycles(4);
     enable_state = 0;
     write_expect(ADDR_CTRL, 1, SLVERR);
@@ -2315,7 +2360,11 @@ module vps_tb;
     coef_offered_after_reset = 1'b0;
     last_request_fire = -10;
     last_request_block = 0;
+    readback_count = 0;
+    share_cycles = 0;
+    share_requests = 0;
     req_entry = 0;
+    req_record = -1;
     req_slot = 0;
     req_block = 0;
     split_hold_until = 0;

@@ -1,0 +1,203 @@
+include flow/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export TMPDIR = /tmp
+export BUILD_DIR ?= build/vps
+
+TOP = vps
+SIGNOFF_CONFIG = signoff/vps.toml
+ifndef RTL_FILES
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+endif
+
+# STAGES
+# Each stage reads $(BUILD_DIR)/<previous stage>/vps.odb and writes
+# $(BUILD_DIR)/<stage>/vps.odb; synthesis writes $(BUILD_DIR)/synth/vps.v.
+# Scan flops are swapped in once the grid is built, and the chains are
+# stitched by location once the cells are placed. Stitching adds only
+# connections, so the placement stays legal and the clock tree follows.
+STAGES = synth floorplan pdn scan_replace place scan_stitch cts route final
+
+script_floorplan = flow/floorplan.tcl
+script_pdn = flow/pdn.tcl
+script_scan_replace = flow/scan_replace.tcl
+script_place = flow/place.tcl
+script_scan_stitch = flow/scan_stitch.tcl
+script_cts = flow/cts.tcl
+script_route = flow/route.tcl
+script_final = flow/finish.tcl
+
+previous_floorplan = synth
+previous_pdn = floorplan
+previous_scan_replace = pdn
+previous_place = scan_replace
+previous_scan_stitch = place
+previous_cts = scan_stitch
+previous_route = cts
+previous_final = route
+
+output_synth = $(BUILD_DIR)/synth/vps.v
+$(foreach stage,$(filter-out synth,$(STAGES)),$(eval output_$(stage) = $(BUILD_DIR)/$(stage)/vps.odb))
+
+# Every setting of flow/config.mk reaches every stage and check, and its
+# value is part of every physical stage's stamp.
+FLOW_VARS := $(shell sed -n 's/^\([A-Z_]*\) *?*=.*/\1/p' flow/config.mk)
+export $(FLOW_VARS)
+export CELL_MODELS = $(BUILD_DIR)/cell_models
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# because CI and every new checkout lay the files anew. The stamp is
+# rewritten only when its digest changes, and the previous stage's stamp is
+# one of the inputs, so a change runs on down the flow.
+COMMON_INPUTS = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/common.tcl)
+inputs_synth = flow/synth.tcl flow/config.mk $(RTL_FILES)
+inputs_stage = $(script_$(1)) $(COMMON_INPUTS) $(BUILD_DIR)/$(previous_$(1))/inputs.sha
+
+TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOLS) $(3)"; sha256sum $(2); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(BUILD_DIR)/synth/inputs.sha: FORCE
+	$(call stamp,synth,$(inputs_synth),depth=$(DESC_DEPTH))
+
+$(BUILD_DIR)/synth/vps.v: $(BUILD_DIR)/synth/inputs.sha
+	@echo "synth: yosys flow/synth.tcl, log in $(BUILD_DIR)/synth/log.txt"
+	@TOP=$(TOP) RTL_FILES="$(RTL_FILES)" \
+	  yosys -c flow/synth.tcl -l $(BUILD_DIR)/synth/log.txt > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/synth/log.txt; exit 1; }
+	@cat $(BUILD_DIR)/synth/cells_by_module.rpt
+
+# PHYSICAL STAGES
+define physical_stage
+$(BUILD_DIR)/$(1)/inputs.sha: $(BUILD_DIR)/$(previous_$(1))/inputs.sha FORCE
+	$$(call stamp,$(1),$(call inputs_stage,$(1)),$(foreach name,$(FLOW_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/$(1)/vps.odb: $(BUILD_DIR)/$(1)/inputs.sha | $(output_$(previous_$(1)))
+	@echo "$(1): openroad $(script_$(1)), log in $(BUILD_DIR)/$(1)/log.txt"
+	@STAGE=$(1) openroad -exit -no_init -no_splash -threads $$(NUM_THREADS) \
+	  -log $(BUILD_DIR)/$(1)/log.txt $(script_$(1)) > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/$(1)/log.txt; exit 1; }
+	@test -s $$@
+endef
+$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call physical_stage,$(stage))))
+
+synth: $(BUILD_DIR)/synth/vps.v
+$(filter-out synth,$(STAGES)): %: $(BUILD_DIR)/%/vps.odb
+.PHONY: $(STAGES)
+
+# OWN CHECKS
+STITCHED_DB = $(BUILD_DIR)/scan_stitch/vps.odb
+FINAL_DB = $(BUILD_DIR)/final/vps.odb
+
+check_placed: scan_stitch
+	DB=$(STITCHED_DB) SDC=$(SDC_FUNC) openroad -exit -no_init -no_splash \
+	  -threads $(NUM_THREADS) scripts/check_placed.tcl
+
+FLOORPLAN_DB = $(STITCHED_DB)
+SCAN_NETLIST = $(BUILD_DIR)/scan_stitch/vps.v
+SCAN_WORK = $(BUILD_DIR)/scan_shift
+check_floorplan: scan_stitch
+	openroad -python -exit -no_init -no_splash \
+	  scripts/check_floorplan.py $(FLOORPLAN_DB) flow/config.mk
+
+check_scan_shift: scan_stitch
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.txt $(SCAN_WORK)
+
+RESET_NETLIST = $(BUILD_DIR)/synth/vps.v
+RESET_WORK = $(BUILD_DIR)/reset_x
+check_reset_x: synth
+	scripts/reset_x.sh $(RESET_NETLIST) $(RESET_WORK)
+
+SPREAD_DB = $(BUILD_DIR)/cts/vps.odb
+SPREAD_SPEF =
+clock_spread: cts
+	DB=$(SPREAD_DB) SPEF=$(SPREAD_SPEF) REPORT=$(dir $(SPREAD_DB))clock_spread.rpt \
+	  openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/clock_spread.tcl
+
+# Each own check must reject its bad inputs in tests/cases.
+check_bad_inputs: check_scan_shift
+	scripts/check_bad_inputs.sh $(STITCHED_DB) $(BUILD_DIR)/bad_inputs $(SCAN_WORK)
+
+# VERIFICATION
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
+
+throughput:
+	scripts/throughput.sh
+
+# CI
+# The bench and the reset simulation run beside the flow, and the checks of
+# the stitched design beside each other. A failure stops nothing else, and
+# the checks run only on a stitched design that is newer than its inputs.
+# Placement is not timing driven here, to keep CI short.
+ci: export PLACE_TIMING_DRIVEN = 0
+ci:
+	@status=0; \
+	$(MAKE) --output-sync=target -j 4 -k ci_bench check_reset_x scan_stitch || status=1; \
+	if [[ $(STITCHED_DB) -nt $(BUILD_DIR)/scan_stitch/inputs.sha ]]; then \
+	  $(MAKE) --output-sync=target -j 4 -k check_placed check_early check_floorplan check_scan_shift \
+	    || status=1; \
+	  $(MAKE) check_bad_inputs || status=1; \
+	else \
+	  echo "ci: the flow did not reach a stitched design"; status=1; \
+	fi; \
+	exit $$status
+
+ci_bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+
+check_early: scan_stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCHED_DB) --out build/signoff-early
+
+# SIGN-OFF
+# Every part runs, and the target fails at the end if any part failed.
+signoff: final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vps || status=1; \
+	$(MAKE) check_floorplan FLOORPLAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) check_scan_shift SCAN_NETLIST=$(BUILD_DIR)/final/vps.v SCAN_WORK=$(BUILD_DIR)/scan_shift_final \
+	  || status=1; \
+	$(MAKE) check_reset_x RESET_NETLIST=$(BUILD_DIR)/final/vps.v RESET_WORK=$(BUILD_DIR)/reset_x_final \
+	  || status=1; \
+	$(MAKE) clock_spread SPREAD_DB=$(FINAL_DB) SPREAD_SPEF=$(HANDOFF)/vps.spef || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+HANDOFF = $(BUILD_DIR)/handoff
+
+handoff: $(HANDOFF)/vps.gds $(HANDOFF)/vps.lef $(HANDOFF)/vps.v $(HANDOFF)/vps.spef \
+  $(HANDOFF)/vps.sdc $(foreach corner,slow typical fast,$(HANDOFF)/vps_$(corner).lib)
+
+$(HANDOFF)/vps.gds: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/vps.gds $@
+
+$(HANDOFF)/vps.lef $(HANDOFF)/vps.v $(HANDOFF)/vps.spef $(HANDOFF)/vps.sdc &: $(FINAL_DB) flow/handoff.tcl
+	@mkdir -p $(@D)
+	VIEW=layout openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
+	  -log $(HANDOFF)/layout.log flow/handoff.tcl > /dev/null
+
+# Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output.
+$(HANDOFF)/vps_%.lib: $(HANDOFF)/vps.spef flow/handoff.tcl
+	VIEW=timing CORNER=$* openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
+	  -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null
+
+.PHONY: ci_bench check_early check_placed check_floorplan check_scan_shift check_reset_x clock_spread check_bad_inputs model bench throughput ci signoff handoff

@@ -1,0 +1,230 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $build/scan_stitch/vps.odb
+read_sdc $sdc_file
+set_parasitics
+set_dont_use $dont_use
+set out $build/cts
+file mkdir $out
+
+set block [ord::get_db_block]
+set core [ord::get_db_core]
+set left [$core xMin]
+set width [expr {[$core xMax] - [$core xMin]}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc insts_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers that talk to them. They are hung on the register
+# tree once it is built.
+set clock [[$block findBTerm clk] getNet]
+set srams [insts_of fakeram_256x128]
+foreach inst $srams {
+  [$inst findITerm clk] disconnect
+}
+
+# TRUNK
+# clk enters at the middle of the north edge. A binary tree of equal arms
+# runs along the middle of the strip to eight taps, each at the centre of
+# an eighth of the core, so every tap sees the same wire and buffer depth.
+proc add_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set sinks {}
+foreach iterm [$clock getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+set level [list [add_buffer clock_root BUFx16f_ASAP7_75t_L [expr {$left + $width / 2}] $middle $clock]]
+foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L} {
+  set count [expr {1 << $depth}]
+  set next {}
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {$left + (2 * $i + 1) * $width / (2 * $count)}]
+    set name [expr {$depth == 3 ? "clock_tap_$i" : "clock_trunk_${depth}_$i"}]
+    lappend next [add_buffer $name $cell $x $middle [lindex $level [expr {$i / 2}]]]
+  }
+  set level $next
+}
+set taps $level
+
+# Each register and clock gate joins the tap of its eighth of the strip.
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set tap [expr {min(7, max(0, int(($x - $left) * 8 / $width)))}]
+  $iterm connect [lindex $taps $tap]
+}
+
+# LOCAL TREES
+# Every tap net, every gated clock and clk_axi get a tree of their own; the
+# trunk is left as it is.
+set clock_nets {}
+foreach net $taps {
+  lappend clock_nets [$net getName]
+}
+# The tree builder reads the net list as one string, which loses the
+# escapes in the gated clocks' names, so those nets are renamed first.
+set gated 0
+foreach gate [insts_of ICG*] {
+  set net [[$gate findITerm GCLK] getNet]
+  $net rename gated_clock_$gated
+  lappend clock_nets gated_clock_$gated
+  incr gated
+}
+lappend clock_nets [[[$block findBTerm clk_axi] getNet] getName]
+clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS ON THE TREE
+# Each macro takes the clock of the register tree's leaf buffer nearest to
+# its clock pin.
+proc nearest_leaf {x y} {
+  set best NULL
+  set distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found px py
+    set here [expr {abs($px - $x) + abs($py - $y)}]
+    if {$here < $distance} {
+      set distance $here
+      set best [[$inst findITerm Y] getNet]
+    }
+  }
+  return $best
+}
+
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  $pin connect [nearest_leaf [$box xCenter] [$box yCenter]]
+}
+estimate_parasitics -placement
+
+# TAP LATENCIES
+# The local trees differ in size, so the taps whose registers see the
+# earliest clock get delay buffers ahead of them until every eighth of the
+# strip is within a few picoseconds of the latest. clk_axi is padded the
+# same way to the latency of clk.
+proc segment_latencies {clock} {
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies fakeram_256x128] $clock] {
+    set x [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1]
+    set segment [expr {min(7, max(0, int(($x - $::left) * 8 / $::width)))}]
+    if {![dict exists $sums $segment]} {
+      dict set sums $segment 0.0
+    }
+    dict set sums $segment [expr {[dict get $sums $segment] + [dict get $corners slow]}]
+    dict incr counts $segment
+  }
+  set means [dict create]
+  dict for {segment sum} $sums {
+    dict set means $segment [expr {$sum / [dict get $counts $segment]}]
+  }
+  return $means
+}
+
+proc pad_ahead {load count name} {
+  set pin [get_pins $load]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [get_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pin \
+      -buffer_name ${name}_$i -net_name ${name}_$i
+  }
+}
+
+# A BUFx4 ahead of a tap adds about 22 ps at SS.
+set step 22e-12
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [segment_latencies clk]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  dict for {segment mean} $means {
+    set count [expr {round(($latest - $mean) / $step)}]
+    puts [format "cts: tap %d mean latency %.1f ps, %d pads" $segment [expr {$mean * 1e12}] $count]
+    if {$count > 0} {
+      pad_ahead clock_tap_$segment/A $count clock_pad_${pass}_$segment
+      incr padded
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$padded} {
+    break
+  }
+}
+
+set clock_mean [tcl::mathfunc::max {*}[dict values [segment_latencies clk]]]
+set axi_mean [tcl::mathfunc::max {*}[dict values [segment_latencies clk_axi]]]
+set count [expr {round(($clock_mean - $axi_mean) / $step)}]
+puts [format "cts: clk_axi latency %.1f ps against %.1f ps, %d pads" [expr {$axi_mean * 1e12}] [expr {$clock_mean * 1e12}] $count]
+set axi_root [lindex [get_pins -of_objects [get_nets clk_axi] -filter "direction == input"] 0]
+if {$count > 0} {
+  pad_ahead [get_full_name $axi_root] $count clock_axi_pad
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR AFTER THE TREE
+# The SDC counts port budgets from the built tree, so it is read again.
+# Each macro input needs about 50 ps of hold, so hold repair may add a few
+# cells per pin, and the kit's delay cells, which fall under the xp bar,
+# are freed for this step.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0.010 -max_buffer_percent 100
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+dict for {segment mean} [segment_latencies clk] {
+  puts [format "cts: tap %d mean latency %.1f ps" $segment [expr {$mean * 1e12}]]
+}
+dict for {segment mean} [segment_latencies clk_axi] {
+  puts [format "cts: clk_axi mean latency %.1f ps" [expr {$mean * 1e12}]]
+}
+report_clock_skew > $out/skew.rpt
+report_clock_latency > $out/latency.rpt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $out/hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage cts

@@ -1,0 +1,212 @@
+source [file dirname [info script]]/common.tcl
+
+read_verilog $build/synth/vps.v
+link_design vps
+read_sdc $sdc_file
+set_parasitics
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set master [[ord::get_db] findMaster fakeram_256x128]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set macro_height [ord::dbu_to_microns [$master getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite asap7sc7p5t]
+  if {$found != "NULL"} {
+    set site $found
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# CELL AREA BY UNIT
+# The netlist is flat. Registers keep their unit's instance name as prefix,
+# so their count shares the standard-cell area out between the units.
+set cell_area 0.0
+set macro_area 0.0
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
+  if {[$cell isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$inst getName]
+  if {[regexp {^([a-z_]+)\.} $name -> unit]} {
+    dict incr registers $unit
+  }
+}
+puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# OUTLINE
+# The strip is one row of upright macros with a south band under them and a
+# north band deep enough for the cut, which takes a tenth of the free area
+# off the north edge. Its length follows from the utilization.
+set utilization [expr {[setting UTILIZATION_PCT 50] / 100.0}]
+set south_band 6.0
+set north_band 10.0
+set core_height [expr {ceil(($south_band + $macro_height + $north_band) / $row_height) * $row_height}]
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set cut_depth [expr {[setting CUT_FREE_AREA_PCT 10] / 100.0 * ($core_width * $core_height - $macro_area) / $core_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.2f x %.2f um (%.2f:1), cut %.2f um" \
+  $core_width $core_height [expr {$core_width / $core_height}] $cut_depth]
+
+# SPANS
+# West to east the strip holds the walker, scoreboard and registers, the
+# coefficient pairs, the descriptor queues, the sample-buffer pairs and the
+# reconstruction lanes. Each span gets the area of its share of the cells at
+# the target utilization, plus its macros.
+set spans {
+  west {csr walker scoreboard}
+  coefficients {coef_buf}
+  queues {transform_queue prediction_queue recon_queue update_pipe}
+  samples {sample_buf}
+  east {recon}
+}
+set channel 10.0
+set pair_width [expr {2 * $macro_width + $channel}]
+set pairs [dict create west 0 coefficients 3 queues 0 samples 2 east 0]
+set counted 0
+dict for {span units} $spans {
+  foreach unit $units {
+    set counted [expr {$counted + [dict get $registers $unit]}]
+  }
+}
+set widths [dict create]
+set fixed 0.0
+dict for {span units} $spans {
+  set count 0
+  foreach unit $units {
+    set count [expr {$count + [dict get $registers $unit]}]
+  }
+  set area [expr {$cell_area * $count / $counted / $utilization + 2 * [dict get $pairs $span] * $macro_width * $macro_height}]
+  set width [expr {max($area / $core_height, [dict get $pairs $span] * $pair_width)}]
+  dict set widths $span $width
+  set fixed [expr {$fixed + $width}]
+}
+set scale [expr {$core_width / $fixed}]
+set left $margin
+set edges [dict create]
+dict for {span width} $widths {
+  set right [expr {$left + $width * $scale}]
+  dict set edges $span [list $left $right]
+  puts [format "floorplan: span %-12s x %7.2f to %7.2f" $span $left $right]
+  set left $right
+}
+
+# MACROS
+# Each pair faces one channel: the west macro is mirrored (MY) so that its
+# pins face east, the east one stands as drawn (R0) with its pins west.
+# Coefficient pair k holds macro k of both banks; the sample buffer pairs
+# its macros in index order. Every pin centre must sit on an M4 track.
+proc macros_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [string match $pattern $plain]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place_pair {west east x y} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set offset [expr {$x}]
+  foreach {name orient} [list $west MY $east R0] {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $offset] [ord::microns_to_dbu $y]
+    set box [[$inst findITerm rd_out\[0\]] getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift [expr {([lindex $tracks 0] - $centre) % $pitch}]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation $lx [expr {$ly + $shift}]
+    $inst setPlacementStatus FIRM
+    set offset [expr {$offset + $::macro_width + $::channel}]
+  }
+}
+
+set macro_y [expr {$margin + $south_band}]
+set coefficients {}
+for {set k 0} {$k < 3} {incr k} {
+  lappend coefficients {*}[macros_matching "coef_buf.bank?0?.pair?$k?.*"]
+  lappend coefficients {*}[macros_matching "coef_buf.bank?1?.pair?$k?.*"]
+}
+set groups [dict create coefficients $coefficients samples [macros_matching "sample_buf.*"]]
+dict for {span names} $groups {
+  if {[llength $names] != 2 * [dict get $pairs $span]} {
+    error "floorplan: $span span expects [expr {2 * [dict get $pairs $span]}] macros, found [llength $names]"
+  }
+  lassign [dict get $edges $span] span_left span_right
+  set x [expr {($span_left + $span_right - [dict get $pairs $span] * $pair_width) / 2}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  foreach {west east} $names {
+    place_pair $west $east $x $macro_y
+    set x [expr {$x + $pair_width}]
+  }
+}
+
+# ROWS AND TAPS
+set halo [setting MACRO_HALO_UM 2.0]
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# PINS
+# North and south pins are on M5, east and west on M4. Parser syntax enters
+# above the walker and parser coefficients above their pairs, and each
+# engine's south pins sit under the unit that serves it. East and west pins
+# stay below the cut line, since the cut shortens those edges.
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc span_range {from to {fraction_from 0.0} {fraction_to 1.0}} {
+  lassign [dict get $::edges $from] left
+  lassign [dict get $::edges $to] from_right right
+  set left_end [expr {$left + $fraction_from * ($right - $left)}]
+  set right_end [expr {$left + $fraction_to * ($right - $left)}]
+  return [format "%.3f-%.3f" $left_end $right_end]
+}
+
+set low_pin [expr {$margin + 1.0}]
+set high_pin [expr {$margin + $core_height - $cut_depth - 2.0}]
+set_io_pin_constraint -pin_names [ports_matching {ps_syn_*}] -region top:[span_range west west]
+set_io_pin_constraint -pin_names [ports_matching {ps_coef_*}] -region top:[span_range coefficients coefficients]
+set_io_pin_constraint -pin_names [ports_matching {tx_coef_*}] -region bottom:[span_range coefficients coefficients]
+set_io_pin_constraint -pin_names [ports_matching {tx_desc_* pr_desc_*}] -region bottom:[span_range queues queues]
+set_io_pin_constraint -pin_names [ports_matching {pr_nbr_*}] -region bottom:[span_range samples samples 0.0 0.6]
+set_io_pin_constraint -pin_names [ports_matching {tx_res_* pr_pred_*}] -region bottom:[span_range samples east 0.55 1.0]
+set_io_pin_constraint -pin_names [ports_matching {lf_*}] -region right:$low_pin-$high_pin
+set_io_pin_constraint -pin_names [ports_matching {axi_* irq rst_n rst_axi_n clk_axi scan_*}] \
+  -region left:$low_pin-$high_pin
+
+# The clock enters at the middle of the north edge, where the tree's root
+# is placed.
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
+  -pin_size {0.024 0.4} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+report_design_area
+save_stage floorplan
