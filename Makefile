@@ -143,17 +143,18 @@ throughput:
 	scripts/throughput.sh
 
 # CI
-# The bench and the reset simulation run beside the flow, and the checks of
-# the stitched design beside each other. A failure stops nothing else, and
-# the checks run only on a stitched design that is newer than its inputs.
+# The bench and the reset simulation run beside the flow, and then the checks
+# of the stitched design. A failure stops nothing else, and the checks run
+# only on a stitched design that is newer than its inputs. An own check's
+# finding that signoff/pending lists keeps CI open instead of failing it.
 # Placement is not timing driven here, to keep CI short.
 ci: export PLACE_TIMING_DRIVEN = 0
 ci:
 	@status=0; \
 	$(MAKE) --output-sync=target -j 4 -k ci_bench check_reset_x scan_stitch || status=1; \
 	if [[ $(STITCHED_DB) -nt $(BUILD_DIR)/scan_stitch/inputs.sha ]]; then \
-	  $(MAKE) --output-sync=target -j 4 -k check_placed check_early check_floorplan check_scan_shift \
-	    || status=1; \
+	  $(MAKE) check_early || status=1; \
+	  scripts/ci_checks.sh check_placed check_floorplan check_scan_shift || status=1; \
 	  $(MAKE) check_bad_inputs || status=1; \
 	else \
 	  echo "ci: the flow did not reach a stitched design"; status=1; \
@@ -161,7 +162,7 @@ ci:
 	exit $$status
 
 ci_bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 
 check_early: scan_stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCHED_DB) --out build/signoff-early

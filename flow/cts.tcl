@@ -227,4 +227,7 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# Buffers from repair and the tree join the supplies here.
+global_connect
+
 save_stage cts

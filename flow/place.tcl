@@ -49,4 +49,7 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 report_worst_slack -max
 report_tns
 
+# Buffers from repair and the tree join the supplies here.
+global_connect
+
 save_stage place

@@ -13,7 +13,30 @@ block in ASAP7 with ten `fakeram_256x128` macros, closed at 933 MHz
 
 ## Status
 
-STATUS_TABLE
+The RTL, testbench, protocol models, constraints and the flow through the
+clock tree exist. The block is not routed and not signed off: no run of
+`signoff` has reached the layout, timing or deck checks yet. Figures below
+name the run that made them; runs are recorded in `runs/`, and the figures
+are from commit `f4057be` (placement) and this commit (bench).
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -42.7 ps before the tree (ideal clocks) | place-td | open |
+| hold at FF | >= 0 | not measured on the block | - | open |
+| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; not timed after routing | - | open |
+| scan shift | 10 ns | in the SDC; chains stitched, 4 chains | place-plain | open |
+| port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
+| sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
+| neighbor read-back | <= 9 cycles | 9 (request 5 cycles after the pair, answer 4 later) | bench `latency` | met |
+| dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair | bench `latency` | met |
+| utilization at RTL freeze | 50% | 50% at the floorplan, 56% after placement | place-td | open (RTL not frozen) |
+| density outside channels | <= 60% | 60.2% | place-td | open |
+| outline | strip of about 5:1 | 4.03:1 (403.6 x 100.2 um core) | place-td | deviation |
+| signal layers | M1 to M7 | set in the flow; not routed | - | open |
+| SLVT share | <= 28% of cells | 0% (LVT only) after placement | place-td | open until routed |
+| static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
+| cells | about 50,000 (estimate) | 109,363 after synthesis | synth | deviation |
+| sign-off | SIGNOFF PASS | lock, design and bench pass | CI | open |
 
 ## Deviations
 
