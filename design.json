@@ -35,7 +35,8 @@
       "+test=latency +seed=4",
       "+test=rst_core +seed=5",
       "+test=rst_axi +seed=6",
-      "+test=csr +seed=7"
+      "+test=csr +seed=7",
+      "+test=positions +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -179,6 +179,15 @@ from sequence number 0.
        ``clk_axi`` phase; strobes, write orders and unmapped addresses
      - R15, R16
      -
+   * - ``positions``
+     - intra CUs that read exactly one 4x4 position of a slow CU still
+       outstanding: a 4x4 luma CU at (56,80) of an odd CTU and one at
+       (80,88) of an even CTU, each read by its right neighbor; in a
+       ternary column, a 4x16 CU at (80,0) read only through the last
+       position of the above row of the 4x16 CU at (76,16);
+       ``STALL_COUNT`` must count
+     -
+     -
 
 Where each finding is met:
 
@@ -285,9 +294,12 @@ Every run passes on the RTL as it stands:
      - pass
      - writes answered 6 cycles after the slave sees them; ``ERR`` events
        kept from 1 cycle after that, ``VPDU_COUNT`` increments from 3
+   * - ``positions``
+     - pass
+     -
 
 Neighbor requests take at most 22% of the cycles of a stream (``latency``),
-and 6% in the workload. The seven runs take about 10 s of simulation
+and 6% in the workload. The eight runs take about 10 s of simulation
 together.
 
 Readings of the interface note

@@ -1116,6 +1116,66 @@ def latency():
     return case
 
 
+def positions():
+    case = Case("positions", 43)
+    case.comments.append("intra CUs whose one outstanding neighbor is a single map position, behind a slow CU")
+    case.density = {INTER: 0.3, INTRA: 0.5, IBC: 0.3}
+
+    # CTU 1: the slow 4x4 luma CU at (56,80), whose right neighbor reads nothing else outstanding
+    case.ctu(dual=True)
+    for _ in range(4):
+        case.cu(INTER, skip=True)
+    case.split(QT)
+    case.cu(INTER, skip=True)
+    case.split(QT)
+    for _ in range(3):
+        case.cu(INTER, skip=True)
+    case.split(QT)
+    case.cu(INTER, skip=True)
+    case.split(QT)
+    case.cu(INTRA, luma=18, delay=60)
+    case.cu(INTRA, luma=18)
+    # rest of the VPDU, its chroma tree and the last VPDU
+    for _ in range(9):
+        case.cu(INTER, skip=True)
+
+    # CTU 2, top-right VPDU: a ternary column in which the slow 4x16 CU at (80,0) is the last
+    # position of the above row that the 4x16 CU at (76,16) reads
+    case.ctu(dual=True)
+    for _ in range(2):
+        case.cu(INTER, skip=True)
+    case.split(QT)
+    case.split(TT_V)
+    case.cu(INTER, skip=True)
+    case.split(TT_V)
+    case.cu(INTER, skip=True)
+    case.split(BT_H)
+    case.split(BT_V)
+    case.cu(INTER, skip=True)
+    case.cu(INTRA, luma=50, delay=60)
+    case.split(BT_V)
+    case.cu(INTRA, luma=50)
+    # rest of the VPDU, its chroma tree and the next VPDU
+    for _ in range(9):
+        case.cu(INTER, skip=True)
+
+    # bottom-right VPDU: the same pair at (80,88)
+    case.split(QT)
+    case.split(QT)
+    for _ in range(3):
+        case.cu(INTER, skip=True)
+    case.split(QT)
+    for _ in range(2):
+        case.cu(INTER, skip=True)
+    case.split(QT)
+    case.cu(INTRA, luma=18, delay=60)
+    case.cu(INTRA, luma=18)
+    # rest of the VPDU and its chroma tree
+    for _ in range(7):
+        case.cu(INTER, skip=True)
+    return case
+
+
 def models_first():
     case = Case("models_a", 81)
     case.comments.append("protocol model cases 1 and 3, from one source in bitstream order")
@@ -1335,7 +1395,7 @@ def registers():
     return case
 
 
-CASE_MAKERS = [workload, dense, review, pressure, models_first, models_second, worst, latency, reset_first, reset_second,
+CASE_MAKERS = [workload, dense, review, pressure, models_first, models_second, worst, latency, positions, reset_first, reset_second,
                axi_reset, registers]
 
 

@@ -56,6 +56,26 @@ figure.
      - \-
      - \-
      - 15,566
+   * - ci-plain
+     - CI's flow at ``DESC_DEPTH`` 8, placement without timing
+     - scan stitching
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,422 (58.9% of the free core)
+   * - tree-first
+     - block, ``DESC_DEPTH`` 16 (earlier RTL), timing-driven placement,
+       clock tree and repair
+     - clock tree; global route stopped
+     - -101.0
+     - -12,824
+     - -2.8
+     - not converged
+     - \-
+     - \-
 
-Records: the turned-macro trial (``r13_turned_macros.rst``) and placement
-(``placement.rst``).
+Records: the turned-macro trial (``r13_turned_macros.rst``), placement
+(``placement.rst``) and the first clock tree and global route
+(``tree_first.rst``).

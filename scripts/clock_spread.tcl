@@ -29,7 +29,7 @@ proc port_registers {} {
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
-        if {[dict exists $seen $input,[$net getName]]} {
+        if {[dict exists $seen $input,[$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
           continue
         }
         dict set seen $input,[$net getName] 1
@@ -41,7 +41,7 @@ proc port_registers {} {
           set master [[$inst getMaster] getName]
           if {[regexp {^(SDF|DFF)} $master]} {
             if {!$input || [[$iterm getMTerm] getName] eq "D"} {
-              dict set found [$inst getName] 1
+              dict set found [string map {\\ {}} [$inst getName]] 1
             }
           } elseif {![[$inst getMaster] isBlock]} {
             foreach other [$inst getITerms] {
@@ -71,7 +71,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
     lappend times $time
-    if {[dict exists $port_registers [sta::get_full_name [$pin instance]]]} {
+    if {[dict exists $port_registers [string map {\\ {}} [sta::get_full_name [$pin instance]]]]} {
       lappend port_times $time
     }
   }

@@ -1975,6 +1975,14 @@ module vps_tb;
     if (stalls == 0) fail("STALL_COUNT 0 after chains of dependent records");
   endtask
 
+  task automatic run_positions();
+    logic [31:0] stalls;
+    power_on();
+    play("positions", 0, "");
+    read_value(ADDR_STALLS, stalls);
+    if (stalls == 0) fail("STALL_COUNT 0 after records held by one map position");
+  endtask
+
   task automatic run_core_reset();
     logic [1:0] response;
     logic [31:0] data;
@@ -2418,6 +2426,7 @@ module vps_tb;
         run_axi_reset();
       end
       "csr": run_registers();
+      "positions": run_positions();
       default: fail({"unknown test ", test});
     endcase
     wait_cycles(10);

@@ -14,33 +14,37 @@ block in ASAP7 with ten `fakeram_256x128` macros, closed at 933 MHz
 ## Status
 
 The RTL, testbench, protocol models, constraints and the flow through the
-clock tree exist. The block is not routed and not signed off: no run of
-`signoff` has reached the layout, timing or deck checks yet. Figures below
-name the run that made them; runs are recorded in `runs/`, and the figures
-are from commit `f4057be` (placement) and this commit (bench).
+clock tree exist, and the placed design meets the 5% bar before the tree.
+The block is not routed and not signed off: no run of `signoff` has reached
+the layout, timing or deck checks yet, and the first global route did not
+converge. Figures name their run (`runs/runs.rst`); the placement and
+bench figures are from commit `f4057be` and the bench and mutant figures from this commit, the clock-tree figures from the
+earlier RTL of commit `fd57a0a`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -42.7 ps before the tree (ideal clocks) | place-td | open |
-| hold at FF | >= 0 | not measured on the block | - | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -42.7 ps before the tree (ideal clocks); -101 ps after the tree | place-td; tree-first | open |
+| hold at FF | >= 0 | -2.8 ps after the tree (flow report, not sign-off) | tree-first | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; not timed after routing | - | open |
-| scan shift | 10 ns | in the SDC; chains stitched, 4 chains | place-plain | open |
+| scan shift | 10 ns | in the SDC; shift simulation passes through all 4 chains (5,814, 5,815, 5,814 and 136 flops) | ci-plain | open |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
 | neighbor read-back | <= 9 cycles | 9 (request 5 cycles after the pair, answer 4 later) | bench `latency` | met |
 | dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair | bench `latency` | met |
 | utilization at RTL freeze | 50% | 50% at the floorplan, 56% after placement | place-td | open (RTL not frozen) |
-| density outside channels | <= 60% | 60.2% | place-td | open |
+| density outside channels | <= 60% | 60.2% average; a 10 um bin at 99% in CI's plain placement | tree-first (placement); ci-plain | open |
 | outline | strip of about 5:1 | 4.03:1 (403.6 x 100.2 um core) | place-td | deviation |
 | signal layers | M1 to M7 | set in the flow; not routed | - | open |
-| SLVT share | <= 28% of cells | 0% (LVT only) after placement | place-td | open until routed |
+| SLVT share | <= 28% of cells | 0.1% (60 of 111,126 cells) after placement | ci-plain | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 109,363 after synthesis | synth | deviation |
+| clock tree | taps within 15 ps, port registers within 54 ps | taps spread 27 ps; clk_axi 800 ps against 440 | tree-first | open |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants run of this commit | met |
 | sign-off | SIGNOFF PASS | lock, design and bench pass | CI | open |
 
 ## Deviations
 
-- The outline is about 3.9:1, not the customer's 5:1. Turned macros failed
+- The outline is 4.03:1, not the customer's 5:1. Turned macros failed
   pin access in the turned-macro trial (runs/r13_turned_macros.rst), and a
   5:1 core of the same area would be 89 um tall, less than the 100 um that
   an upright macro and its bands need.
