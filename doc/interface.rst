@@ -182,7 +182,7 @@ Ports
      - scan chains 0 to 2 on ``clk``, chain 3 on ``clk_axi``; the RTL ties
        ``scan_out`` low and scan insertion connects the chains
 
-Parameter ``DESC_DEPTH`` (default 16, accepted 8 to 24) is the depth of each
+Parameter ``DESC_DEPTH`` (default 8, accepted 8 to 24) is the depth of each
 of the three descriptor queues. It changes no port.
 
 Coordinates and block order

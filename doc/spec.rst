@@ -169,6 +169,14 @@ and a copy of each descriptor taken there goes to the coefficient read
 sequencer. The prediction queue drives ``pr_desc``. The reconstruction queue
 is internal and drives block order, masks and update messages.
 
+The queues were planned as the unit that sets the size, at 16 entries with
+8 to 24 accepted. Synthesis (run place-td) gives about 109,000 cells at 8 entries, of
+which the three queues hold about 5,300: the maps (31,600), the sample
+buffer (36,700) and the coefficient buffer (17,300) dominate. The block is
+therefore built at 8 entries, the depth nearest the estimate of 50,000
+cells, and the sustained workload runs at 945 cycles a VPDU at 8, 16 and
+24 alike.
+
 Coefficient buffer
 ~~~~~~~~~~~~~~~~~~
 
@@ -423,8 +431,8 @@ Floorplan
 The block is a strip in one row of upright macros. Turned macros would
 allow the customer's strip of about 5:1, but the turned-macro trial failed
 at pin access (see the run record of that trial), so the macros stand as
-drawn and the strip comes out near 4:1. The README states this as a
-deviation.
+drawn and the strip comes out at 4.03:1 (403.6 x 100.2 um). The README
+states this as a deviation.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +447,8 @@ deviation.
      - standard-cell area / 0.50 + 10 macros of 16.72 x 84 um
        (14,045 um2)
    * - core width
-     - core area / core height, about 390 um at the synthesized area
+     - core area / core height: 403.6 um for the 13,191 um2 of cells that
+       synthesis gives at ``DESC_DEPTH`` 8
    * - north band
      - 10 um, of which the cut takes a tenth of the free area, about 6.5 um
    * - channel

@@ -76,6 +76,5 @@ figure.
      - \-
      - \-
 
-Records: the turned-macro trial (``r13_turned_macros.rst``), placement
-(``placement.rst``) and the first clock tree and global route
-(``tree_first.rst``).
+Records: "R13 trial: turned SRAM macros", "Placement of the block" and
+"First clock tree and global route".

@@ -17,7 +17,7 @@ The RTL, testbench, protocol models, constraints and the flow through the
 clock tree exist, and the placed design meets the 5% bar before the tree.
 The block is not routed and not signed off: no run of `signoff` has reached
 the layout, timing or deck checks yet, and the first global route did not
-converge. Figures name their run (`runs/runs.rst`); the placement and
+converge. Figures name their run in the run table under `runs/`; the placement and
 bench figures are from commit `f4057be` and the bench and mutant figures from this commit, the clock-tree figures from the
 earlier RTL of commit `fd57a0a`.
 
@@ -44,11 +44,11 @@ earlier RTL of commit `fd57a0a`.
 
 ## Deviations
 
-- The outline is 4.03:1, not the customer's 5:1. Turned macros failed
-  pin access in the turned-macro trial (runs/r13_turned_macros.rst), and a
-  5:1 core of the same area would be 89 um tall, less than the 100 um that
-  an upright macro and its bands need.
-- The block maps to about 100,000 cells, not the 50,000 of the first
+- The outline is 4.03:1, not the customer's 5:1. Turned macros failed pin
+  access in the turned-macro trial (run record "R13 trial: turned SRAM
+  macros"), and a 5:1 core of the same area would be 90 um tall, less than
+  the 100 um that an upright macro and its bands need.
+- The block maps to about 108,000 cells, not the 50,000 of the first
   estimate. The availability maps, the coefficient flags and the sample
   buffer's forwarding dominate, and the descriptor queues that were to set
   the size hold only about 5% of the cells. `DESC_DEPTH` is set to 8, the
