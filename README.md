@@ -17,9 +17,10 @@ The RTL, testbench, protocol models, constraints and the flow through the
 clock tree exist, and the placed design meets the 5% bar before the tree.
 The block is not routed and not signed off: no run of `signoff` has reached
 the layout, timing or deck checks yet, and the first global route did not
-converge. Figures name their run in the run table under `runs/`; the placement and
-bench figures are from commit `f4057be` and the bench and mutant figures from this commit, the clock-tree figures from the
-earlier RTL of commit `fd57a0a`.
+converge. Figures name their run in the run table under `runs/`. The
+placement and bench figures are from commit `f4057be`, the mutant figures
+from commit `404c0bc`, and the clock-tree figures from the earlier RTL of
+commit `fd57a0a`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -39,7 +40,7 @@ earlier RTL of commit `fd57a0a`.
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 109,363 after synthesis | synth | deviation |
 | clock tree | taps within 15 ps, port registers within 54 ps | taps spread 27 ps; clk_axi 800 ps against 440 | tree-first | open |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants run of this commit | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants run of commit `404c0bc` | met |
 | sign-off | SIGNOFF PASS | lock, design and bench pass | CI | open |
 
 ## Deviations
