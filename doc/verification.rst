@@ -258,6 +258,18 @@ plain models of the two kit cells that the RTL names, and runs ``workload``
 and ``cases``. It prints each figure and fails when a run fails or an
 average is over 960 cycles a VPDU.
 
+Own checks in CI
+----------------
+
+The project's own checks of the placed design (``check_placed``,
+``check_floorplan``, ``check_scan_shift``) run in CI through
+``scripts/ci_checks.sh``. A finding that ``signoff/pending`` lists as
+TARGET.WORD keeps CI open; any other finding, a check that fails without a
+finding, or a listed row that its check no longer finds fails CI. The
+wrapper was run on a stand-in make file with one listed finding, one
+unlisted finding and one stale row, and exited 0, 1 and 1. Each check
+itself rejects its bad inputs in ``tests/cases`` (``check_bad_inputs``).
+
 Results
 -------
 
