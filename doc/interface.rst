@@ -214,7 +214,9 @@ order. Bits 63 to 60 hold the word type.
      - fields
    * - 1
      - CTU
-     - bit 0 ``dual_tree``. Opens the next CTU.
+     - bit 0 ``dual_tree``; bit 1 ``above_prev``, set when the CTU above
+       or above right of this one in its tile is the previous CTU (a tile
+       one or two CTUs wide). Opens the next CTU.
    * - 2
      - SPLIT
      - bits 2 to 0: 0 quad, 1 binary horizontal, 2 binary vertical,
@@ -342,8 +344,8 @@ the same order.
      - ``ctu_last``
      - last record of its CTU
    * - 51
-     - reserved
-     - 0
+     - ``above_prev``
+     - ``above_prev`` of the record's CTU word
    * - 63:52
      - ``seq``
      - record count since reset, modulo 4096
@@ -367,8 +369,11 @@ earlier record that is not yet reconstructed:
   is reconstructed;
 - inter records without CIIP do not wait.
 
-Samples in the CTU row above are always available. Samples left of the CTU
-belong to the previous CTU and are checked. Samples right of the CTU or below
+Samples in the CTU row above belong to a CTU two or more before the
+record's own and are available, unless its CTU word sets ``above_prev``. In
+such a CTU, an intra or CIIP record at y = 0 waits until every record of the
+previous CTU is reconstructed. Samples left of the CTU belong to the
+previous CTU and are checked. Samples right of the CTU or below
 it are never waited for. The walker opens a CTU only when every record of the
 CTU two before it is issued and reconstructed.
 

@@ -140,6 +140,13 @@ The lookup takes two cycles and one record at a time:
 2. Reduce them, and issue if nothing is busy and all three queues have a
    credit. Otherwise retry from step 1.
 
+The map holds only the current CTU and the one before it, so a read above
+the CTU is not looked up. Where the CTU word sets ``above_prev`` (a tile one
+or two CTUs wide), the CTU above or above right is the previous one, and an
+intra or CIIP record at y = 0 waits instead until the outstanding count of
+the other parity is zero. Records issue in order, so by then every record
+of the previous CTU has issued and been reconstructed.
+
 So a record issues at most one every two cycles. A VPDU of 16x16 CUs has
 32 records and one of 8x8 CUs 64, far below 384 records in 768 cycles. The
 densest legal VPDUs (4x8 CUs with ISP, three records each, 384 records)
@@ -428,11 +435,16 @@ clocks at 10 ns).
 Floorplan
 ---------
 
-The block is a strip in one row of upright macros. Turned macros would
-allow the customer's strip of about 5:1, but the turned-macro trial failed
-at pin access (see the run record of that trial), so the macros stand as
-drawn and the strip comes out at 4.03:1 (403.6 x 100.2 um). The README
-states this as a deviation.
+The block is a strip in one row of upright macros. Macros are placed only
+as R0, R180, MX or MY. In a FinFET process the fins and gates run in one
+direction across the die, and a macro turned by 90 degrees would put its bit
+cells across it. The fakeram is an abstract without device layers, so no
+check here would see that, and the floorplan check rejects any turned macro
+instead. Turned macros would have allowed the customer's strip of about 5:1
+(the turned-macro trial, kept as a run record, also failed at pin access).
+With upright macros 84 um tall and the cells at 50% utilization, the strip
+comes out at 4.03:1 (403.6 x 100.2 um). The README states this as a
+deviation for the customer to accept or to trade against utilization.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ package vps_pkg;
 
   typedef struct packed {
     logic [11:0] seq;       // 63:52
-    logic        reserved;  // 51
+    logic        above_prev;  // 51
     logic        ctu_last;  // 50
     logic        last;      // 49
     logic        first;     // 48

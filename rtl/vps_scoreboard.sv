@@ -43,6 +43,7 @@ module vps_scoreboard
   logic       record_wait_all;
   logic       record_intra;
   logic       record_cclm;
+  logic       record_wait_previous;
 
   assign record = desc_t'(rec_desc);
   assign record_right_sum = record.x + 7'(record.w_m1);
@@ -50,6 +51,11 @@ module vps_scoreboard
   assign record_wait_all = (record.pred == PRED_IBC) || (record.part != 2'd0);
   assign record_intra = !record_wait_all && ((record.pred == PRED_INTRA) || record.ciip);
   assign record_cclm = record_intra && record.cclm && (record.comp == COMP_C);
+
+  // A narrow tile puts the previous CTU above this one, and the maps do not
+  // reach above the CTU, so a record reading that row waits for the whole
+  // previous CTU.
+  assign record_wait_previous = record_intra && record.above_prev && (record.y == 7'd0);
 
   // INPUT REGISTER
   logic        in_valid;
@@ -65,6 +71,7 @@ module vps_scoreboard
   logic        in_wait_all;
   logic        in_intra;
   logic        in_cclm;
+  logic        in_wait_previous;
   logic [1:0]  in_trees;
   logic        in_parity;
 
@@ -96,6 +103,7 @@ module vps_scoreboard
       in_wait_all <= 1'b0;
       in_intra <= 1'b0;
       in_cclm <= 1'b0;
+      in_wait_previous <= 1'b0;
     end else begin
       in_fields <= rec_desc[51:0];
       in_right <= record_right_sum[6:2];
@@ -103,6 +111,7 @@ module vps_scoreboard
       in_wait_all <= record_wait_all;
       in_intra <= record_intra;
       in_cclm <= record_cclm;
+      in_wait_previous <= record_wait_previous;
     end
   end
 
@@ -137,6 +146,7 @@ module vps_scoreboard
   logic [4:0]  left_index;
   logic        left_outside;
   logic        nothing_outstanding;
+  logic        previous_clear;
   logic [1:0][COUNT_WIDTH-1:0] outstanding;
 
   assign step_one = in_valid && !step;
@@ -188,6 +198,7 @@ module vps_scoreboard
   end
 
   assign nothing_outstanding = (outstanding[0] == '0) && (outstanding[1] == '0);
+  assign previous_clear = in_parity ? (outstanding[0] == '0) : (outstanding[1] == '0);
 
   // LOOKUP REGISTERS
   logic        lookup_enable;
@@ -195,6 +206,7 @@ module vps_scoreboard
   logic [31:0] above_bits [2];
   logic [31:0] left_bits [2];
   logic        nothing_outstanding_bit;
+  logic        previous_clear_bit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -220,12 +232,14 @@ module vps_scoreboard
       left_bits[0] <= '0;
       left_bits[1] <= '0;
       nothing_outstanding_bit <= 1'b0;
+      previous_clear_bit <= 1'b0;
     end else begin
       above_bits[0] <= above_value[0];
       above_bits[1] <= above_value[1];
       left_bits[0] <= left_value[0];
       left_bits[1] <= left_value[1];
       nothing_outstanding_bit <= nothing_outstanding;
+      previous_clear_bit <= previous_clear;
     end
   end
 
@@ -235,7 +249,8 @@ module vps_scoreboard
   logic neighbor_wait;
 
   assign busy = (|above_bits[0]) || (|above_bits[1]) || (|left_bits[0]) || (|left_bits[1])
-                || (in_wait_all && !nothing_outstanding_bit);
+                || (in_wait_all && !nothing_outstanding_bit)
+                || (in_wait_previous && !previous_clear_bit);
   assign room = txq_room && prq_room && rcq_room;
   assign issue = in_valid && step && !busy && room;
 

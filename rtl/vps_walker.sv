@@ -46,6 +46,7 @@ module vps_walker
   logic                        ctu_open;
   logic                        ctu_parity;
   logic                        dual;
+  logic                        above_prev;  // the CTU above or above right is the previous one
   logic                        node_valid;
   node_t                       node;
   logic                        parent_valid;
@@ -94,6 +95,7 @@ module vps_walker
   logic       word_unknown;
   logic [2:0] split_code;
   logic       word_ctu_dual;
+  logic       word_ctu_above_prev;
   logic [1:0] word_pred;
   logic [6:0] word_luma_mode;
   logic [6:0] word_chroma_mode;
@@ -107,6 +109,7 @@ module vps_walker
   assign word_unknown = !word_ctu && !word_split && !word_cu;
 
   assign word_ctu_dual = syn_data[0];
+  assign word_ctu_above_prev = syn_data[1];
   assign split_code = syn_data[2:0];
   assign word_pred = syn_data[1:0];
   assign word_luma_mode = syn_data[8:2];
@@ -338,10 +341,12 @@ module vps_walker
       ctu_open <= 1'b0;
       ctu_parity <= 1'b0;
       dual <= 1'b0;
+      above_prev <= 1'b0;
     end else if (open_ctu) begin
       ctu_open <= 1'b1;
       ctu_parity <= !ctu_parity;
       dual <= word_ctu_dual;
+      above_prev <= word_ctu_above_prev;
     end else if (advance && !parent_valid) begin
       ctu_open <= 1'b0;
     end else if (advance && (parent.index == last_index) && (stack_count == 4'd0)) begin
@@ -627,6 +632,7 @@ module vps_walker
     record.part = geometry_part;
     record.cclm = geometry_cclm;
     record.dual = dual;
+    record.above_prev = above_prev;
     record.ctu = ctu_parity;
     record.vpdu = {geometry_y[6], geometry_x[6]};
     record.slot = slot;
