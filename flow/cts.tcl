@@ -59,14 +59,38 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-set level [list [add_buffer clock_root BUFx16f_ASAP7_75t_L [expr {$left + $width / 2}] $middle $clock]]
+# A trunk buffer that would fall on a macro moves to the nearer side of it,
+# into the channel or span beside it, so legalisation does not carry it off.
+set macro_spans {}
+foreach inst [insts_of fakeram_256x128] {
+  set box [$inst getBBox]
+  lappend macro_spans [list [$box xMin] [$box xMax]]
+}
+proc off_macros {x} {
+  set clear [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  foreach span $::macro_spans {
+    lassign $span low high
+    if {$x > $low - $clear && $x < $high + $clear} {
+      if {$x - $low < $high - $x} {
+        return [expr {$low - $clear}]
+      }
+      return [expr {$high + $clear}]
+    }
+  }
+  return $x
+}
+proc add_trunk_buffer {name cell x y input} {
+  return [add_buffer $name $cell [off_macros $x] $y $input]
+}
+
+set level [list [add_trunk_buffer clock_root BUFx16f_ASAP7_75t_L [expr {$left + $width / 2}] $middle $clock]]
 foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L} {
   set count [expr {1 << $depth}]
   set next {}
   for {set i 0} {$i < $count} {incr i} {
     set x [expr {$left + (2 * $i + 1) * $width / (2 * $count)}]
     set name [expr {$depth == 3 ? "clock_tap_$i" : "clock_trunk_${depth}_$i"}]
-    lappend next [add_buffer $name $cell $x $middle [lindex $level [expr {$i / 2}]]]
+    lappend next [add_trunk_buffer $name $cell $x $middle [lindex $level [expr {$i / 2}]]]
   }
   set level $next
 }
@@ -203,8 +227,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+# Hold is repaired with scan_en free, so that the shift paths from each
+# scan flop to the next are repaired with the functional ones; setup is
+# repaired in functional mode.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.010 -max_buffer_percent 100
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0.0
 detailed_placement

@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # Scan replacement later swaps each flop for its wider scan twin, so the
+  # core is sized from the twin's area.
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$cell getName] -> size flavor]} {
+    set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavor]
+    set area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+  }
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
   if {[regexp {^([a-z_]+)\.} $name -> unit]} {

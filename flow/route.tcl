@@ -23,7 +23,9 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.005
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
