@@ -36,7 +36,8 @@
       "+test=rst_core +seed=5",
       "+test=rst_axi +seed=6",
       "+test=csr +seed=7",
-      "+test=positions +seed=8"
+      "+test=positions +seed=8",
+      "+test=hazards +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

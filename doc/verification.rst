@@ -15,11 +15,13 @@ Reference model
 The model walks the syntax words of a case as the interface note describes:
 the split stack, the VPDU rules at 128, the order 0, 2, 1, 3 after a binary
 vertical split of the CTU, dual trees, 64x64 pieces, ISP parts, CCLM luma and
-chroma records, the ``first``, ``last``, ``ctu_last``, ``slot``, ``ctu`` and
-``seq`` fields, and every rejection rule. For each record it allocates the
+chroma records, the ``first``, ``last``, ``ctu_last``, ``above_prev``,
+``slot``, ``ctu`` and ``seq`` fields, and every rejection rule. For each record it allocates the
 coefficient words, lists the blocks and masks in reconstruction order, and
 finds the latest earlier record that its prediction reads under the issue
-rules. It also lists the neighbor blocks that a prediction engine would read
+rules. An intra or CIIP record at y = 0 of a CTU whose word sets
+``above_prev`` also waits for the last record of the previous CTU. It also
+lists the neighbor blocks that a prediction engine would read
 through the port.
 
 From these it writes one case file per stream into ``tests/cases/``. The
@@ -45,6 +47,14 @@ files are generated and say so in their first line.
    * - ``A``
      - a record whose words must all be on ``tx_coef`` before a given
        syntax item is taken
+   * - ``T``
+     - extra transform latency of a record, in cycles
+   * - ``H``
+     - a record whose descriptor the transform takes only after the end
+       beat of a later record has been taken
+   * - ``E``
+     - a record that must be issued while a given earlier record is still
+       in reconstruction
    * - ``V``
      - VPDU position, slot, last record and the checksum of its 768
        loop-filter beats
@@ -101,6 +111,8 @@ The bench also checks, on every run:
   pair of the record that it waits for, so its neighbors are readable
 - that the first record of a CTU appears only after the CTU two before it
   is reconstructed
+- that a record with an ``E`` line appears before the record that it must
+  not wait for is reconstructed
 - that a record of a new VPDU takes no pair before its slot has streamed,
   and a VPDU streams only after its last record
 - that valid stays high with its data stable until the transfer, on every
@@ -176,7 +188,9 @@ from sequence number 0.
        early and one closed with a record left over (``ERR.coef``); counters
        and ``CMD.clear``; an event swept across the ``ERR`` clear and a
        counter increment swept across ``CMD.clear``, both at each
-       ``clk_axi`` phase; strobes, write orders and unmapped addresses
+       ``clk_axi`` phase; strobes, write orders and unmapped addresses;
+       responses held by a master that is not ready; a core register read
+       in progress when ``rst_n`` is asserted, which must end with SLVERR
      - R15, R16
      -
    * - ``positions``
@@ -186,6 +200,12 @@ from sequence number 0.
        ternary column, a 4x16 CU at (80,0) read only through the last
        position of the above row of the 4x16 CU at (76,16);
        ``STALL_COUNT`` must count
+     -
+     -
+   * - ``hazards``
+     - records that share map positions, coefficient words or an LSB word,
+       and records that read the previous CTU's bottom row, with records
+       held in a slow transform (see below)
      -
      -
 
@@ -243,6 +263,53 @@ Where each finding is met:
    * - R28, R29
      - ``dense``; 128x128 and 128x64 CCLM CUs in ``cases``
 
+The ``hazards`` run plays one stream with engines that take up to 16
+descriptors and a loop filter that is always ready:
+
+- ISP parts inside one row of 4x4 map positions: a 16x4 CU with horizontal
+  ISP (four 16x1 parts, CCLM chroma) and a 4x16 CU with vertical ISP (four
+  1x16 parts), each followed by an intra CU that reads the last part, and a
+  16x4 CU with vertical ISP. Every part is 60 cycles slow in the transform,
+  so a part issued before the one before it is reconstructed, or a
+  following CU issued early, fails the dependency check.
+- Coefficient words of small blocks: four pairs of 4x8 inter CUs (2x4
+  chroma, one word each for Cb and Cr) and two 16x4 CUs with horizontal
+  ISP, every word coded. The transform takes each of these descriptors only
+  after the next record's end beat (``H`` lines), so each record's words
+  are read after the parser has written the next record's, and every word
+  is compared.
+- The row above in narrow tiles: each CTU ends with a 64x64 record that is
+  300 cycles slow in the transform, and the next CTU sets ``above_prev``.
+  Its first record is a 64x64 planar CU at (0,0), a 32x32 intra CU at
+  (0,0), the first ISP part of a 32x32 CU, a 32x32 CIIP CU, or a 32x32
+  luma CU of a dual tree. Except for the 64x64 CU, whose left column
+  already reaches the slow record, each of these reads nothing else of the
+  previous CTU beyond its fast top-right VPDU, so it shows whether
+  ``above_prev`` holds it. A CTU without ``above_prev`` with the same
+  32x32 CU must issue it while the slow record is still in
+  reconstruction (``E`` line).
+- The kept LSB word of the neighbor port: the CCLM chroma record of a 4x8
+  intra CU at (8,72) reads its own luma blocks last, at block coordinates
+  (2,2) and (2,3) of the VPDU, so the port keeps their group while blocks
+  (3,2) and (3,3) are old. The
+  inter 4x8 CU beside it then completes the group, which is written out,
+  and after inter CUs only (no neighbor reads), the 8x8 intra CU at (16,80)
+  reads block (3,3) first. A kept word that survived the write gives LSBs
+  that are off by up to 3. The same CTU has four 8x8 CCLM CUs whose Cb
+  blocks form one LSB group, each read by the next as a left or
+  above-right neighbor. A chroma group cannot be pushed out of the
+  four-entry combining buffer between two such CUs, because an aligned
+  8x8 luma record fills and releases its own group, so the luma group
+  carries this case.
+
+Each of these was checked against a copy of the RTL with the rule in
+question taken out, built outside the repository. Without the
+``above_prev`` wait the run fails at the four first records above, and
+with the wait applied to every CTU it fails at the ``E`` line. Without the
+kept-word drop it fails at the read of block (3,3), with LSBs off by up to
+3. Without the ISP wait the scoreboard's own assertion fires, and with that
+assertion removed the dependency check fails at the second part.
+
 Protocol model cases 1 and 3 come from the strict source with engines
 that are always ready. Case 2 uses the same source with a transform engine
 that takes at most two descriptors ahead. Case 4 is in the ``cases`` review
@@ -291,7 +358,7 @@ Every run passes on the RTL as it stands:
        ``inter_4x8_vpdu_cycles`` 1,010
    * - ``cases``
      - pass
-     - ``worst_vpdu_cycles`` 2,694
+     - ``worst_vpdu_cycles`` 2,695
    * - ``latency``
      - pass
      - ``loop_cycles`` 10 (mean 9 over 624 dependent records); 787 records
@@ -309,10 +376,45 @@ Every run passes on the RTL as it stands:
    * - ``positions``
      - pass
      -
+   * - ``hazards``
+     - pass
+     - 191 records in 36 VPDUs, about 32,800 cycles
 
 Neighbor requests take at most 22% of the cycles of a stream (``latency``),
-and 6% in the workload. The eight runs take about 10 s of simulation
+and 6% in the workload. The nine runs take about 16 s of simulation
 together.
+
+Coverage
+--------
+
+``signoff run signoff/vps.toml --only coverage`` counts the nine runs
+together. CI runs it with the bench and the mutants (``make ci_bench``,
+folder ``build/signoff-ci``). The figures below are from the run on the
+commit that added the ``hazards`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - measure
+     - covered
+     - of
+     - percent (limit 90)
+   * - lines
+     - 1,810
+     - 1,810
+     - 100
+   * - branches
+     - 797
+     - 799
+     - 99.75
+
+The late ``bready`` and ``rready`` and the read cut by a core reset in
+``csr`` cover the last four branches of ``vps_csr``. Two branches of
+``vps_sample_buf`` stay open. A block taken by a free slot is the first
+block of its VPDU and never its last, since every VPDU has 384 blocks, so
+the free slot never goes straight to draining. The merge register never
+had both of its entries ready in the same cycle. No exclusion is used.
 
 Readings of the interface note
 ------------------------------

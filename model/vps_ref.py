@@ -20,8 +20,8 @@ LUMA, CHROMA, BOTH = 1, 2, 3
 MASK32 = 0xFFFFFFFF
 
 
-def ctu_word(dual):
-    return (CTU << 60) | int(dual)
+def ctu_word(dual, above_prev=False):
+    return (CTU << 60) | (int(above_prev) << 1) | int(dual)
 
 
 def split_word(kind):
@@ -201,7 +201,8 @@ class Record:
         value = self.comp | (self.x << 2) | (self.y << 9) | ((self.w - 1) << 16) | ((self.h - 1) << 22)
         value |= (self.pred << 28) | (self.mode << 30) | (self.ciip << 37) | (self.isp << 38) | (self.part << 40)
         value |= (self.cclm << 42) | (self.dual << 43) | (self.ctu << 44) | (self.vpdu << 45) | (self.slot << 47)
-        value |= (self.first << 48) | (self.last << 49) | (self.ctu_last << 50) | ((self.seq & 0xFFF) << 52)
+        value |= (self.first << 48) | (self.last << 49) | (self.ctu_last << 50) | (self.above_prev << 51)
+        value |= (self.seq & 0xFFF) << 52
         return value
 
 
@@ -212,6 +213,8 @@ class Walker:
         self.stack = []
         self.ctu_count = 0
         self.dual = 0
+        self.above_prev = 0
+        self.previous_last = -1
         self.records = []
         self.vpdus = []
         self.open_vpdu = None
@@ -227,7 +230,7 @@ class Walker:
         if kind == CTU:
             if self.stack:
                 return self.reject("CTU word inside a CTU")
-            self.open_ctu(value & 1)
+            self.open_ctu(value & 1, (value >> 1) & 1)
             return []
         if not self.stack:
             return self.reject("no open node")
@@ -262,9 +265,11 @@ class Walker:
         self.rejected += 1
         return None
 
-    def open_ctu(self, dual):
+    def open_ctu(self, dual, above_prev=0):
         self.ctu_count += 1
         self.dual = dual
+        self.above_prev = above_prev
+        self.previous_last = len(self.records) - 1
         self.previous_owner = self.owner
         self.owner = ([[-1] * 128 for _ in range(128)], [[-1] * 64 for _ in range(64)])
         if dual:
@@ -315,8 +320,9 @@ class Walker:
         last = int(bool(comp & CHROMA) and x <= vx + 63 < x + w and y <= vy + 63 < y + h)
         record = Record(comp=comp, x=x, y=y, w=w, h=h, pred=pred, mode=mode, ciip=ciip, isp=isp, part=part,
                         cclm=cclm, dual=self.dual, ctu=self.ctu_count & 1, vpdu=vpdu, slot=current["slot"],
-                        first=first, last=last, ctu_last=0, seq=len(self.records), index=len(self.records),
-                        vpdu_index=current["index"], word_start=current["words"], delay=0, missing=0)
+                        first=first, last=last, ctu_last=0, above_prev=self.above_prev,
+                        seq=len(self.records), index=len(self.records),
+                        vpdu_index=current["index"], word_start=current["words"], delay=0, tx_delay=0, missing=0)
         record.words = record_words(comp, w, h)
         current["words"] += record.words
         record.dep, record.requests = self.issue_rule(record)
@@ -411,6 +417,10 @@ class Walker:
             for px, py in [(record.x, record.y), (record.x + record.w - 1, record.y),
                            (record.x, record.y + record.h - 1), (record.x + record.w - 1, record.y + record.h - 1)]:
                 request(0, px, py)
+        # The row above a CTU whose word sets above_prev belongs to the previous CTU, which the maps do
+        # not hold, so such a record at y = 0 waits for that whole CTU. Its samples come from the edge buffers.
+        if self.above_prev and record.y == 0:
+            dep = max(dep, self.previous_last)
         if record.isp and record.part > 0:
             dep = index - 1
         return dep, requests
@@ -463,6 +473,8 @@ class Case:
         self.pending_error = 0
         self.comments = []
         self.orders = []
+        self.holds = []
+        self.before = []
 
     # SYNTAX
     def syntax(self, value, accept=True):
@@ -474,8 +486,8 @@ class Case:
             self.pending_error |= 1
         return made
 
-    def ctu(self, dual=False):
-        self.syntax(ctu_word(dual))
+    def ctu(self, dual=False, above_prev=False):
+        self.syntax(ctu_word(dual, above_prev))
 
     def split(self, kind):
         self.syntax(split_word(kind))
@@ -483,12 +495,14 @@ class Case:
     def bad(self, value):
         self.syntax(value, accept=False)
 
-    def cu(self, pred=INTER, luma=0, chroma=0, ciip=0, isp=0, coded=None, delay=0, skip=False, close=None):
+    def cu(self, pred=INTER, luma=0, chroma=0, ciip=0, isp=0, coded=None, delay=0, skip=False, close=None,
+           tx_delay=0):
         made = self.syntax(cu_word(pred, luma, chroma, ciip, isp))
         if coded is None:
             coded = self.density[pred]
         for record in made:
             record.delay = delay
+            record.tx_delay = tx_delay
             self.coefficients(record, 0.0 if skip else coded, close if record.last else None)
         return made
 
@@ -605,6 +619,13 @@ class Case:
                 len(record.requests), "".join(" %03x" % address for address in record.requests)))
         for record, item in self.orders:
             lines.append("A %d %d" % (record, item))
+        for record in records:
+            if record.tx_delay:
+                lines.append("T %d %d" % (record.index, record.tx_delay))
+        for record, other in self.holds:
+            lines.append("H %d %d" % (record, other))
+        for record, other in self.before:
+            lines.append("E %d %d" % (record, other))
         for vpdu, total in zip(vpdus, sums):
             lines.append("V %d %d %d %d %08x" % (vpdu["index"], vpdu["pos"], vpdu["slot"],
                                                   vpdu["records"][-1].index, total))
@@ -1248,6 +1269,147 @@ def axi_reset():
     return case
 
 
+def hold_chain(case, records):
+    """The transform takes each record's descriptor only after the next record's end beat."""
+    for earlier, later in zip(records, records[1:]):
+        case.holds.append((earlier.index, later.index))
+
+
+def hazards():
+    case = Case("hazards", 91)
+    case.comments.append("ISP parts sharing map positions, small blocks sharing coefficient words, the row above")
+    case.comments.append("in narrow tiles, and neighbor reads across a kept LSB word")
+
+    # ISP parts of one row of 4x4 positions: 16x1 and 1x16 parts, each read by the CU after them
+    case.ctu()
+    case.split(QT)
+    case.split(QT)
+    case.split(QT)
+    case.split(BT_H)
+    case.split(BT_H)
+    parts = case.cu(INTRA, luma=18, chroma=81, isp=ISP_HOR, coded=1.0, tx_delay=60)
+    hold_chain(case, parts[:4])
+    case.cu(INTRA, luma=50, chroma=0)
+    case.split(BT_H)
+    case.cu(INTRA, luma=18, chroma=0, isp=ISP_VER, tx_delay=60)
+    case.cu(INTER)
+    case.split(BT_V)
+    case.split(BT_V)
+    case.cu(INTRA, luma=34, chroma=0, isp=ISP_VER, coded=1.0, tx_delay=60)
+    case.cu(INTRA, luma=2, chroma=0)
+    case.cu(INTRA, luma=18, chroma=82)
+
+    # coefficient words of 4x8 inter CUs (2x4 chroma) and of 16x1 parts, read after the next record is written
+    case.split(QT)
+    for _ in range(4):
+        case.split(BT_V)
+        pair = case.cu(INTER, coded=1.0) + case.cu(INTER, coded=1.0)
+        hold_chain(case, pair)
+    case.split(BT_H)
+    for _ in range(2):
+        case.split(BT_H)
+        parts = case.cu(INTRA, luma=2, chroma=0, isp=ISP_HOR, coded=1.0)
+        hold_chain(case, parts[:4])
+        case.cu(INTER, coded=1.0)
+    for _ in range(3):
+        grid(case, 16, INTER)
+    for _ in range(3):
+        case.cu(INTER)
+
+    # narrow tiles: every CTU ends with a slow 64x64 record, and the next one reads its bottom row
+    case.ctu()
+    case.split(QT)
+    for _ in range(3):
+        grid(case, 32, INTER)
+    case.cu(INTER, tx_delay=300)
+    # planar 64x64 at (0,0), which reads the left column of the slow record as well
+    case.ctu(above_prev=True)
+    case.split(QT)
+    case.cu(INTRA, luma=0, chroma=0)
+    grid(case, 32, INTER)
+    case.cu(INTER)
+    case.cu(INTER, tx_delay=300)
+    # 32x32 at (0,0), whose left column lies in the fast top-right VPDU
+    case.ctu(above_prev=True)
+    case.split(QT)
+    case.split(QT)
+    case.cu(INTRA, luma=0, chroma=0)
+    for _ in range(3):
+        case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER, tx_delay=300)
+    # first ISP part of a 32x32 CU at (0,0)
+    case.ctu(above_prev=True)
+    case.split(QT)
+    case.split(QT)
+    case.cu(INTRA, luma=18, chroma=0, isp=ISP_HOR)
+    for _ in range(3):
+        case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    last = case.cu(INTER, tx_delay=300)[-1]
+    # the same 32x32 without above_prev must not wait for the slow record
+    case.ctu()
+    case.split(QT)
+    case.split(QT)
+    first = case.cu(INTRA, luma=0, chroma=0)[0]
+    case.before.append((first.index, last.index))
+    for _ in range(3):
+        case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER, tx_delay=300)
+    # CIIP at (0,0), then a dual-tree CTU with luma and CCLM chroma records at y = 0
+    case.ctu(above_prev=True)
+    case.split(QT)
+    case.split(QT)
+    case.cu(INTER, ciip=1)
+    for _ in range(3):
+        case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER, tx_delay=300)
+    case.ctu(dual=True, above_prev=True)
+    for quadrant in range(4):
+        case.split(QT)
+        for _ in range(4):
+            case.cu(INTRA, luma=1)
+        case.cu(INTRA, chroma=81)
+
+    # kept LSB word: the CCLM chroma record of the 4x8 CU at (8,72) reads its own luma group last, the
+    # inter 4x8 CU at (12,72) completes that group, and after inter CUs only, the CU at (16,80) reads it first
+    case.ctu()
+    case.split(QT)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.split(QT)
+    case.split(QT)
+    case.split(QT)
+    for _ in range(3):
+        case.cu(INTER)
+    case.split(BT_V)
+    case.cu(INTRA, luma=18, chroma=81)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.split(QT)
+    case.cu(INTRA, luma=0, chroma=0)
+    for _ in range(3):
+        case.cu(INTRA, luma=66, chroma=0)
+    # four 8x8 CCLM CUs whose Cb blocks form one LSB group; each luma record comes between two chroma reads
+    case.split(QT)
+    case.split(QT)
+    for _ in range(4):
+        case.cu(INTRA, luma=1, chroma=81)
+    for _ in range(3):
+        case.cu(INTRA, luma=50, chroma=0)
+    case.cu(INTER)
+    case.cu(INTER)
+    case.cu(INTER)
+    return case
+
+
 # Barrier flags, read by the bench's register sequence
 SWEEP_EVENT = 1
 SWEEP_CLEAR = 2
@@ -1396,7 +1558,7 @@ def registers():
 
 
 CASE_MAKERS = [workload, dense, review, pressure, models_first, models_second, worst, latency, positions, reset_first, reset_second,
-               axi_reset, registers]
+               axi_reset, registers, hazards]
 
 
 # STATISTICS

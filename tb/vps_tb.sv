@@ -321,6 +321,9 @@ module vps_tb;
   logic [63:0] rec_desc [MAX_RECORDS];
   int rec_dep [MAX_RECORDS];
   int rec_delay [MAX_RECORDS];
+  int rec_tx_delay [MAX_RECORDS];  // extra transform latency of the record
+  int rec_hold [MAX_RECORDS];      // record whose end beat the transform waits for before taking this descriptor
+  int rec_before [MAX_RECORDS];    // record that must still be in reconstruction when this one is issued
   logic rec_missing [MAX_RECORDS];
   int rec_vpdu [MAX_RECORDS];
   int rec_nreq [MAX_RECORDS];
@@ -503,6 +506,9 @@ module vps_tb;
           rec_desc[n_records] = wide[63:0];
           rec_dep[n_records] = dec_token(3);
           rec_delay[n_records] = dec_token(4);
+          rec_tx_delay[n_records] = 0;
+          rec_hold[n_records] = -1;
+          rec_before[n_records] = -1;
           rec_missing[n_records] = dec_token(5) != 0;
           rec_vpdu[n_records] = dec_token(6);
           rec_nreq[n_records] = dec_token(7);
@@ -514,6 +520,15 @@ module vps_tb;
           n_records++;
       end else if (token[0] == "A") begin
           item_after[dec_token(2)] = dec_token(1);
+      end else if ((token[0] == "T" || token[0] == "H" || token[0] == "E") &&
+                   (dec_token(1) < 0 || dec_token(1) >= n_records || (token[0] != "T" && dec_token(2) >= n_records))) begin
+          fail({"case file line names a record that it does not have: ", line});
+      end else if (token[0] == "T") begin
+          rec_tx_delay[dec_token(1)] = dec_token(2);
+      end else if (token[0] == "H") begin
+          rec_hold[dec_token(1)] = dec_token(2);
+      end else if (token[0] == "E") begin
+          rec_before[dec_token(1)] = dec_token(2);
       end else if (token[0] == "V") begin
           wide = hex_token(5);
           vp_pos[n_vpdus] = dec_token(2);
@@ -821,6 +836,10 @@ module vps_tb;
         fail($sformatf("record %0d issued on %s %0d cycles after the last pair of record %0d, before its samples reach the neighbor port",
                        r, port, cycle - t_last[dep], dep));
       end
+    end
+    if (rec_before[r] >= 0 && t_last[rec_before[r]] >= 0) begin
+      fail($sformatf("record %0d (%s) issued on %s only after record %0d was reconstructed, which it does not read",
+                     r, describe(rec_desc[r]), port, rec_before[r]));
     end
     c = rec_ctu[r];
     if ((r == 0 || rec_ctu[r - 1] != c) && c >= 2) begin
@@ -1411,7 +1430,8 @@ module vps_tb;
 
   // TRANSFORM OUTPUT
   task automatic drive_transform();
-    tx_desc_ready <= tq_count < tx_max && chance(tx_desc_percent);
+    tx_desc_ready <= tq_count < tx_max && chance(tx_desc_percent) &&
+                     !(tx_next < n_records && rec_hold[tx_next] >= 0 && t_end[rec_hold[tx_next]] < 0);
     tx_coef_ready <= chance(tx_coef_percent);
     if (!res_shown && tq_count > 0) begin
       int entry, r, beat, k;
@@ -1419,7 +1439,7 @@ module vps_tb;
       r = tq_rec[entry];
       beat = tq_beats[entry];
       k = beat < rec_words[r] ? beat : rec_words[r] - 1;
-      if (beat < rec_nbeats[r] && tq_words[entry] > k && cycle + 1 >= tq_word_time[entry][k] + tx_latency) begin
+      if (beat < rec_nbeats[r] && tq_words[entry] > k && cycle + 1 >= tq_word_time[entry][k] + tx_latency + rec_tx_delay[r]) begin
         if (res_gap > 0) begin
           res_gap--;
         end else if (chance(100 - res_gap_percent)) begin
@@ -1983,6 +2003,18 @@ module vps_tb;
     if (stalls == 0) fail("STALL_COUNT 0 after records held by one map position");
   endtask
 
+  task automatic run_hazards();
+    logic [31:0] stalls;
+    power_on();
+    profile_workload();
+    tx_max = 16;
+    pr_max = 16;
+    lf_mode = 0;
+    play("hazards", 0, "");
+    read_value(ADDR_STALLS, stalls);
+    if (stalls == 0) fail("STALL_COUNT 0 after records held for the previous CTU");
+  endtask
+
   task automatic run_core_reset();
     logic [1:0] response;
     logic [31:0] data;
@@ -2308,6 +2340,71 @@ module vps_tb;
     wait_done();
     check_status(n_vpdus, "at the end");
     read_expect(ADDR_ERR, 0, OKAY);
+
+    // responses held by a master that is not ready, on a local and a core register
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    fork
+      axi_write(ADDR_SCRATCH, 32'h2468_ACE0, 4'hF, 0, response);
+      begin
+        do @(posedge clk_axi); while (!axi_bvalid);
+        repeat (5) @(posedge clk_axi);
+        axi_drive_point();
+        axi_bready = 1'b1;
+      end
+    join
+    if (response !== OKAY) fail($sformatf("SCRATCH write with a late bready answered %0d", response));
+    axi_bready = 1'b0;
+    fork
+      axi_write(ADDR_IRQ_EN, 2, 4'hF, 0, response);
+      begin
+        do @(posedge clk_axi); while (!axi_bvalid);
+        repeat (3) @(posedge clk_axi);
+        axi_drive_point();
+        axi_bready = 1'b1;
+      end
+    join
+    if (response !== OKAY) fail($sformatf("IRQ_EN write with a late bready answered %0d", response));
+    fork
+      axi_read(ADDR_SCRATCH, data, response_read);
+      begin
+        do @(posedge clk_axi); while (!axi_rvalid);
+        repeat (5) @(posedge clk_axi);
+        axi_drive_point();
+        axi_rready = 1'b1;
+      end
+    join
+    if (response_read !== OKAY || data !== 32'h2468_ACE0)
+      fail($sformatf("SCRATCH read with a late rready gave %08h answer %0d", data, response_read));
+    axi_rready = 1'b0;
+    fork
+      axi_read(ADDR_IRQ_EN, data, response_read);
+      begin
+        do @(posedge clk_axi); while (!axi_rvalid);
+        repeat (3) @(posedge clk_axi);
+        axi_drive_point();
+        axi_rready = 1'b1;
+      end
+    join
+    if (response_read !== OKAY || data !== 32'h2)
+      fail($sformatf("IRQ_EN read with a late rready gave %08h answer %0d", data, response_read));
+
+    // a core register read in progress when rst_n is asserted completes with SLVERR
+    fork
+      axi_read(ADDR_IRQ_EN, data, response_read);
+      begin
+        do @(posedge clk_axi); while (!(axi_arvalid && axi_arready));
+        axi_drive_point();
+        rst_n = 1'b0;
+        enable_state = 0;
+      end
+    join
+    if (response_read !== SLVERR || data !== 32'h0)
+      fail($sformatf("IRQ_EN read in progress when rst_n was asserted gave %08h answer %0d", data, response_read));
+    wait_cycles(12);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    read_expect(ADDR_IRQ_EN, 0, OKAY);
   endtask
 
   // SEQUENCE
@@ -2427,6 +2524,7 @@ module vps_tb;
       end
       "csr": run_registers();
       "positions": run_positions();
+      "hazards": run_hazards();
       default: fail({"unknown test ", test});
     endcase
     wait_cycles(10);
