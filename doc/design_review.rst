@@ -255,3 +255,51 @@ verification plan).
        reconstruction. The store holds 32, enough for a depth of 24.
      - throughput script, ``workload`` and ``cases`` at ``DESC_DEPTH`` 24;
        no case fills the store on purpose
+   * - R32
+     - A 16x4 CU with horizontal ISP gives four 16x1 parts in the same 4x4
+       map positions. If the second part set those positions and the third
+       issued on them, the third would read a row that is still in the
+       transform.
+     - high
+     - Held by the issue rules: an ISP part after the first waits for every
+       earlier record, so parts never overlap in the map, and a following
+       CU waits for the last part's bits.
+     - bench run ``test=hazards`` (16x4 and 4x16 ISP, parts 60 cycles slow)
+   * - R33
+     - Two records whose small blocks fall in one 4x4 subblock (16x1 ISP
+       parts, 2x4 chroma of adjacent 4x8 CUs) would share coefficient words,
+       and a later record's writes could overwrite words that the transform
+       has not read.
+     - high
+     - Held by the coefficient layout: each record owns its own whole words,
+       packed in record order inside the VPDU, with one coded flag a word.
+     - bench run ``test=hazards`` (transform reads each record after the
+       next record's end beat)
+   * - R34
+     - In a tile one CTU wide, the CTU above is the previous CTU, and a
+       record at y = 0 would issue on an unreconstructed row above, since
+       the maps do not reach above the CTU. In a tile two CTUs wide the
+       same holds for the CTU above right.
+     - high
+     - CTU word bit ``above_prev`` marks such a CTU, and its intra and CIIP
+       records at y = 0 wait for the other parity's outstanding count to
+       reach zero.
+     - bench run ``test=hazards`` (five first records, and one CTU without
+       the bit that must not wait)
+   * - R35
+     - The neighbor port keeps the LSB word that it read last. If a block
+       of that word were written afterwards, a later read would take new
+       MSBs with old LSBs, off by up to 3.
+     - medium
+     - Held by the sample buffer: a kept LSB word is dropped when any block
+       of its slot and group is written.
+     - bench run ``test=hazards`` (kept luma group across a write-out)
+   * - R36
+     - A floorplan with macros turned by 90 degrees can pass pin access,
+       grid and deck checks on the fakeram abstract, yet puts the bit
+       cells' fins and gates across the process's fixed direction.
+     - medium
+     - Macros stand as R0, R180, MX or MY only, and the floorplan check
+       rejects a turned macro. The 4.03:1 outline that follows is stated
+       as a deviation.
+     - own floorplan check (bad input with a turned macro)
