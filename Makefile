@@ -162,7 +162,7 @@ ci:
 	exit $$status
 
 ci_bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 check_early: scan_stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCHED_DB) --out build/signoff-early
@@ -172,6 +172,7 @@ check_early: scan_stitch
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vps || status=1; \
+	$(MAKE) check_placed STITCHED_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_floorplan FLOORPLAN_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_scan_shift SCAN_NETLIST=$(BUILD_DIR)/final/vps.v SCAN_WORK=$(BUILD_DIR)/scan_shift_final \
 	  || status=1; \

@@ -194,7 +194,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set padded 0
   dict for {segment mean} $means {
-    set count [expr {round(($latest - $mean) / $step)}]
+    set count [expr {int(($latest - $mean) / $step)}]
     puts [format "cts: tap %d mean latency %.1f ps, %d pads" $segment [expr {$mean * 1e12}] $count]
     if {$count > 0} {
       pad_ahead clock_tap_$segment/A $count clock_pad_${pass}_$segment
@@ -208,13 +208,51 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# A pad is a 22 ps step, so what is left is trimmed by the size of each
+# early tap's own buffer. The size moves its delay by a few picoseconds
+# either way, so every size is tried and the one nearest the latest tap
+# is kept.
+set tap_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set means [segment_latencies clk]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+dict for {segment mean} $means {
+  if {$latest - $mean < 3e-12} {
+    continue
+  }
+  set best [[[ord::get_db_block] findInst clock_tap_$segment] getMaster]
+  set best [$best getName]
+  set best_gap [expr {abs($latest - $mean)}]
+  foreach size $tap_sizes {
+    replace_cell clock_tap_$segment $size
+    estimate_parasitics -placement
+    set gap [expr {abs($latest - [dict get [segment_latencies clk] $segment])}]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  replace_cell clock_tap_$segment $best
+  puts [format "cts: tap %d at %.1f ps against %.1f, %s leaves %.1f ps" \
+    $segment [expr {$mean * 1e12}] [expr {$latest * 1e12}] $best [expr {$best_gap * 1e12}]]
+}
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# clk_axi is padded in rounds, since a chain of pads can add more than the
+# step each.
 set clock_mean [tcl::mathfunc::max {*}[dict values [segment_latencies clk]]]
-set axi_mean [tcl::mathfunc::max {*}[dict values [segment_latencies clk_axi]]]
-set count [expr {round(($clock_mean - $axi_mean) / $step)}]
-puts [format "cts: clk_axi latency %.1f ps against %.1f ps, %d pads" [expr {$axi_mean * 1e12}] [expr {$clock_mean * 1e12}] $count]
-set axi_root [lindex [get_pins -of_objects [get_nets clk_axi] -filter "direction == input"] 0]
-if {$count > 0} {
-  pad_ahead [get_full_name $axi_root] $count clock_axi_pad
+set axi_root [get_full_name [lindex [get_pins -of_objects [get_nets clk_axi] -filter "direction == input"] 0]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set axi_mean [tcl::mathfunc::max {*}[dict values [segment_latencies clk_axi]]]
+  set count [expr {int(0.8 * ($clock_mean - $axi_mean) / $step)}]
+  puts [format "cts: clk_axi latency %.1f ps against %.1f ps, %d pads" [expr {$axi_mean * 1e12}] [expr {$clock_mean * 1e12}] $count]
+  if {$count <= 0} {
+    break
+  }
+  pad_ahead $axi_root $count clock_axi_pad_$pass
+  detailed_placement
+  estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement

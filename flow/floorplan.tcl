@@ -152,13 +152,24 @@ for {set k 0} {$k < 3} {incr k} {
   lappend coefficients {*}[macros_matching "coef_buf.bank?1?.pair?$k?.*"]
 }
 set groups [dict create coefficients $coefficients samples [macros_matching "sample_buf.*"]]
+# The power grid's M9 pitch is a quarter of the pair width, and the grid
+# takes its phase from the first channel. The sample pairs start a whole
+# number of pitches from the coefficient pairs, so that every channel's
+# short rows lie under one VDD and one VSS strap.
+set strap_pitch [expr {$pair_width / 4}]
+set first_pair {}
 dict for {span names} $groups {
   if {[llength $names] != 2 * [dict get $pairs $span]} {
     error "floorplan: $span span expects [expr {2 * [dict get $pairs $span]}] macros, found [llength $names]"
   }
   lassign [dict get $edges $span] span_left span_right
   set x [expr {($span_left + $span_right - [dict get $pairs $span] * $pair_width) / 2}]
-  set x [expr {round($x / $site_width) * $site_width}]
+  if {$first_pair eq ""} {
+    set x [expr {round($x / $site_width) * $site_width}]
+    set first_pair $x
+  } else {
+    set x [expr {$first_pair + round(($x - $first_pair) / $strap_pitch) * $strap_pitch}]
+  }
   foreach {west east} $names {
     place_pair $west $east $x $macro_y
     set x [expr {$x + $pair_width}]

@@ -13,10 +13,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Signals own M1 to M7, so M9 straps reach the rails by via stacks. An M8
 # strap over the rows would cut every stack to the rails beneath it, so M8
 # runs over the macros only.
+#
+# The rows in a pair's channel are only 6 um wide. The M9 pitch is a
+# quarter of the pair width and its phase puts a VDD and a VSS strap over
+# the first channel, which the floorplan repeats at every channel.
+set channel_centres {}
+set pair_width 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    set box [$inst getBBox]
+    lappend channel_centres [ord::dbu_to_microns [$box xMax]]
+  }
+}
+set master [[ord::get_db] findMaster fakeram_256x128]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set channel 10.0
+set strap_pitch [expr {(2 * $macro_width + $channel) / 4}]
+set first_channel [expr {[tcl::mathfunc::min {*}$channel_centres] + $channel / 2}]
+set core_left [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+set strap_offset [expr {fmod($first_channel - 2.3 - $core_left, $strap_pitch)}]
+puts [format "pdn: M9 pitch %.3f um, offset %.3f um" $strap_pitch $strap_offset]
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # A stack as wide as the M9 strap would leave M6 and M7 pads over the deck's
 # widest, so each stack is four cuts wide, at a pitch that keeps the V6 and
