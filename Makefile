@@ -203,3 +203,16 @@ $(HANDOFF)/vps_%.lib: $(HANDOFF)/vps.spef flow/handoff.tcl
 	  -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null
 
 .PHONY: ci_bench check_early check_placed check_floorplan check_scan_shift check_reset_x clock_spread check_bad_inputs model bench throughput ci signoff handoff
+
+# PICTURES
+FINAL_DEF ?= $(BUILD_DIR)/final/vps.def
+
+pictures:
+	@test -n "$(PYTHON_EXE)" || { echo "pictures: PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p runs
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) runs/layout.png
+	python3 scripts/congestion_picture.py $(FINAL_DEF) runs/congestion.png > runs/congestion.txt \
+	  || { rm -f runs/congestion.txt; exit 1; }
+	@cat runs/congestion.txt
+
+.PHONY: pictures
