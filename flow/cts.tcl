@@ -83,6 +83,7 @@ proc add_trunk_buffer {name cell x y input} {
   return [add_buffer $name $cell [off_macros $x] $y $input]
 }
 
+set gate_taps {}
 set level [list [add_trunk_buffer clock_root BUFx16f_ASAP7_75t_L [expr {$left + $width / 2}] $middle $clock]]
 foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L} {
   set count [expr {1 << $depth}]
@@ -91,16 +92,27 @@ foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP
     set x [expr {$left + (2 * $i + 1) * $width / (2 * $count)}]
     set name [expr {$depth == 3 ? "clock_tap_$i" : "clock_trunk_${depth}_$i"}]
     lappend next [add_trunk_buffer $name $cell $x $middle [lindex $level [expr {$i / 2}]]]
+    if {$depth == 3} {
+      lappend gate_taps [add_trunk_buffer clock_gate_tap_$i $cell $x $middle [lindex $level [expr {$i / 2}]]]
+    }
   }
   set level $next
 }
 set taps $level
 
-# Each register and clock gate joins the tap of its eighth of the strip.
+# Each register joins the tap of its eighth of the strip. A clock gate and
+# its own small tree add about as much delay as the local tree of a tap, so
+# the gates hang directly on a second tap of their eighth. On the register
+# tree they were a whole tree later than the free registers, which put gated
+# port registers outside the window around the mean arrival.
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set tap [expr {min(7, max(0, int(($x - $left) * 8 / $width)))}]
-  $iterm connect [lindex $taps $tap]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [lindex $gate_taps $tap]
+  } else {
+    $iterm connect [lindex $taps $tap]
+  }
 }
 
 # LOCAL TREES
@@ -178,11 +190,11 @@ proc segment_latencies {clock} {
   return $means
 }
 
-proc pad_ahead {load count name} {
-  set pin [get_pins $load]
+proc pad_ahead {loads count name} {
+  set pins [get_pins $loads]
   for {set i 0} {$i < $count} {incr i} {
-    set net [get_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pin \
+    set net [get_name [get_nets -of_objects [lindex $pins 0]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
       -buffer_name ${name}_$i -net_name ${name}_$i
   }
 }
@@ -197,7 +209,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set count [expr {int(($latest - $mean) / $step)}]
     puts [format "cts: tap %d mean latency %.1f ps, %d pads" $segment [expr {$mean * 1e12}] $count]
     if {$count > 0} {
-      pad_ahead clock_tap_$segment/A $count clock_pad_${pass}_$segment
+      pad_ahead [list clock_tap_$segment/A clock_gate_tap_$segment/A] $count clock_pad_${pass}_$segment
       incr padded
     }
   }
@@ -212,11 +224,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # early tap's own buffer. The size moves its delay by a few picoseconds
 # either way, so every size is tried and the one nearest the latest tap
 # is kept.
-set tap_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set tap_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set means [segment_latencies clk]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {segment mean} $means {
-  if {$latest - $mean < 3e-12} {
+  if {$latest - $mean < 5e-12} {
     continue
   }
   set best [[[ord::get_db_block] findInst clock_tap_$segment] getMaster]
@@ -229,6 +241,9 @@ dict for {segment mean} $means {
     if {$gap < $best_gap} {
       set best $size
       set best_gap $gap
+    }
+    if {$best_gap < 3e-12} {
+      break
     }
   }
   replace_cell clock_tap_$segment $best
@@ -256,6 +271,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The tree before repair is kept for the clock report.
+write_db $out/tree.odb
 
 # TIMING REPAIR AFTER THE TREE
 # The SDC counts port budgets from the built tree, so it is read again.

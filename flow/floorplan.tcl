@@ -126,7 +126,7 @@ proc macros_matching {pattern} {
   return [lsort -dictionary $found]
 }
 
-proc place_pair {west east x y} {
+proc place_pair {west east x y channel} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
   set tracks [$grid getGridY]
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
@@ -141,7 +141,7 @@ proc place_pair {west east x y} {
     lassign [$inst getLocation] lx ly
     $inst setLocation $lx [expr {$ly + $shift}]
     $inst setPlacementStatus FIRM
-    set offset [expr {$offset + $::macro_width + $::channel}]
+    set offset [expr {$offset + $::macro_width + $channel}]
   }
 }
 
@@ -152,27 +152,33 @@ for {set k 0} {$k < 3} {incr k} {
   lappend coefficients {*}[macros_matching "coef_buf.bank?1?.pair?$k?.*"]
 }
 set groups [dict create coefficients $coefficients samples [macros_matching "sample_buf.*"]]
-# The power grid's M9 pitch is a quarter of the pair width, and the grid
-# takes its phase from the first channel. The sample pairs start a whole
-# number of pitches from the coefficient pairs, so that every channel's
-# short rows lie under one VDD and one VSS strap.
-set strap_pitch [expr {$pair_width / 4}]
-set first_pair {}
+# The sample buffer's logic is wired densely to all four of its macros,
+# and over a macro only M6 runs east to west. With that logic beside the
+# pairs, global routing overflowed M6 over every sample macro, so most of
+# the span's spare width goes into the two channels instead, next to the
+# pins.
+set sample_share 0.8
+
+# The power grid takes its M9 pitch and phase from the first coefficient
+# channel, whose rows are only 6 um wide between the macro halos, so the
+# sample channels need no such care.
 dict for {span names} $groups {
   if {[llength $names] != 2 * [dict get $pairs $span]} {
     error "floorplan: $span span expects [expr {2 * [dict get $pairs $span]}] macros, found [llength $names]"
   }
   lassign [dict get $edges $span] span_left span_right
-  set x [expr {($span_left + $span_right - [dict get $pairs $span] * $pair_width) / 2}]
-  if {$first_pair eq ""} {
-    set x [expr {round($x / $site_width) * $site_width}]
-    set first_pair $x
-  } else {
-    set x [expr {$first_pair + round(($x - $first_pair) / $strap_pitch) * $strap_pitch}]
+  set count [dict get $pairs $span]
+  set span_channel $channel
+  if {$span eq "samples"} {
+    set span_channel [expr {$channel + $sample_share * ($span_right - $span_left - $count * $pair_width) / $count}]
+    puts [format "floorplan: sample channels %.2f um" $span_channel]
   }
+  set span_pair [expr {2 * $macro_width + $span_channel}]
+  set x [expr {($span_left + $span_right - $count * $span_pair) / 2}]
+  set x [expr {round($x / $site_width) * $site_width}]
   foreach {west east} $names {
-    place_pair $west $east $x $macro_y
-    set x [expr {$x + $pair_width}]
+    place_pair $west $east $x $macro_y $span_channel
+    set x [expr {$x + $span_pair}]
   }
 }
 

@@ -14,22 +14,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap over the rows would cut every stack to the rails beneath it, so M8
 # runs over the macros only.
 #
-# The rows in a pair's channel are only 6 um wide. The M9 pitch is a
-# quarter of the pair width and its phase puts a VDD and a VSS strap over
-# the first channel, which the floorplan repeats at every channel.
-set channel_centres {}
-set pair_width 0.0
+# The rows in a coefficient pair's channel are only 6 um wide. The M9
+# pitch is a quarter of that pair's width and its phase puts a VDD and a
+# VSS strap over the first channel, which repeats at the other two.
+set west_edges {}
+set east_edges {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+  if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend channel_centres [ord::dbu_to_microns [$box xMax]]
+    if {[$inst getOrient] eq "MY"} {
+      lappend west_edges [ord::dbu_to_microns [$box xMax]]
+    } else {
+      lappend east_edges [ord::dbu_to_microns [$box xMin]]
+    }
   }
 }
+set first_west [tcl::mathfunc::min {*}$west_edges]
+set first_east [tcl::mathfunc::min {*}[lmap edge $east_edges {expr {$edge > $first_west ? $edge : 1e9}}]]
 set master [[ord::get_db] findMaster fakeram_256x128]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
-set channel 10.0
+set channel [expr {$first_east - $first_west}]
 set strap_pitch [expr {(2 * $macro_width + $channel) / 4}]
-set first_channel [expr {[tcl::mathfunc::min {*}$channel_centres] + $channel / 2}]
+set first_channel [expr {($first_west + $first_east) / 2}]
 set core_left [ord::dbu_to_microns [[ord::get_db_core] xMin]]
 set strap_offset [expr {fmod($first_channel - 2.3 - $core_left, $strap_pitch)}]
 puts [format "pdn: M9 pitch %.3f um, offset %.3f um" $strap_pitch $strap_offset]
