@@ -443,8 +443,12 @@ check here would see that, and the floorplan check rejects any turned macro
 instead. Turned macros would have allowed the customer's strip of about 5:1
 (the turned-macro trial, kept as a run record, also failed at pin access).
 With upright macros 84 um tall and the cells at 50% utilization, the strip
-comes out at 4.03:1 (403.6 x 100.2 um). The README states this as a
+comes out at 4.26:1 (426.55 x 100.17 um). The README states this as a
 deviation for the customer to accept or to trade against utilization.
+
+The RTL is frozen at the commit that added ``above_prev``, and the outline
+below is the one that its synthesis gives (run flow-freeze). Any later RTL
+change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -454,19 +458,23 @@ deviation for the customer to accept or to trade against utilization.
      - derivation
    * - core height
      - 6 um south band + 84 um macro + 10 um north band, rounded to rows:
-       100.2 um
+       100.17 um
    * - core area
      - standard-cell area / 0.50 + 10 macros of 16.72 x 84 um
        (14,045 um2)
    * - core width
-     - core area / core height: 403.6 um for the 13,191 um2 of cells that
-       synthesis gives at ``DESC_DEPTH`` 8
+     - core area / core height: 426.55 um for 14,339 um2 of cells. Synthesis
+       gives 13,266 um2 at ``DESC_DEPTH`` 8, and the floorplan counts each
+       flop at the area of its scan twin, which scan replacement swaps in
    * - north band
-     - 10 um, of which the cut takes a tenth of the free area, about 6.5 um
+     - 10 um, of which the cut takes a tenth of the free area, 6.72 um
    * - channel
-     - 10 um between the two macros of a pair
+     - 10 um between the two macros of a coefficient pair; the sample
+       pairs take four fifths of their span's spare width as well
+       (34.9 um)
    * - die
-     - core plus four rows (1.08 um) on every side
+     - core plus four rows (1.08 um) on every side: 428.71 x 102.33 um,
+       43,870 um2
 
 West to east the strip holds the CSR, walker and scoreboard, the three
 coefficient pairs, the transform and prediction queues, the two sample
@@ -474,6 +482,13 @@ pairs and the reconstruction lanes. Each span is given the area of its
 units' share of the cells at the target utilization, plus its macros, and
 the spans are then scaled to the core width. The floorplan script prints
 the spans from the netlist it reads.
+
+The sample buffer's logic is wired to all four of its macros at once, and
+over a macro only M6 runs east to west (the macro blocks M1 to M4). With
+the logic beside the sample pairs, global routing overflowed M6 over every
+sample macro. The spare width of the sample span therefore goes into the
+two sample channels, where the logic sits next to the pins (run record
+"First full pass").
 
 A pair is two macros that face one 10 um channel: the west macro is
 mirrored (MY) so that its pins face east, the east one stands as drawn
@@ -535,7 +550,17 @@ Power grid
 
 Rails run on M1 and M2. Each macro gets an M5 grid over its M4 supply
 stripes. The main grid runs on M8 and M9, with via stacks down through M3
-to M7 to the rails and the macro grids. Signals use M1 to M7 only. The
+to M7 to the rails and the macro grids. Signals use M1 to M7 only.
+
+The M9 straps are 1.6 um wide, a VDD and a VSS strap 1.4 um apart, at a
+pitch of a quarter of the pair width (10.86 um). The rows in a pair's
+channel are only 6 um wide between the macro halos, so the grid takes its
+phase from the first channel and the floorplan starts the sample pairs a
+whole number of pitches from the coefficient pairs. Every channel then
+lies under one strap of each net. M8 runs over the macros only, since an
+M8 strap over the rows would cut the stacks to the rails beneath it.
+
+The
 static drop must stay within 3% a rail, with 3 mW for each macro. The block
 is fed over its M9 straps, so the SoC's own drop comes on top of this
 figure, and its share of the SoC budget is the SoC's to set.
@@ -549,7 +574,9 @@ mid-height, and local trees from the taps reach their registers at one
 target latency. A plain trunk with taps every 50 um would put the end taps
 100 ps or more behind the middle one, and port registers at both ends would
 miss the window of 5% of the period (54 ps) from the mean arrival that
-sign-off holds on ASAP7. The SRAM clock pins are taken off the net before
+sign-off holds on ASAP7. The clock gates hang on the register tree, so a
+gated register is about one gate and its small tree (some 100 ps) behind
+a free one (run record "First full pass"). The SRAM clock pins are taken off the net before
 the tree is built and hung on the register tree after it, so they are not
 put on a tree of their own. ``clk_axi`` has a small tree at the west end,
 padded to the same latency. Every port register must lie within 54 ps of

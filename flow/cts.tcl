@@ -83,7 +83,6 @@ proc add_trunk_buffer {name cell x y input} {
   return [add_buffer $name $cell [off_macros $x] $y $input]
 }
 
-set gate_taps {}
 set level [list [add_trunk_buffer clock_root BUFx16f_ASAP7_75t_L [expr {$left + $width / 2}] $middle $clock]]
 foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L} {
   set count [expr {1 << $depth}]
@@ -92,27 +91,16 @@ foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP
     set x [expr {$left + (2 * $i + 1) * $width / (2 * $count)}]
     set name [expr {$depth == 3 ? "clock_tap_$i" : "clock_trunk_${depth}_$i"}]
     lappend next [add_trunk_buffer $name $cell $x $middle [lindex $level [expr {$i / 2}]]]
-    if {$depth == 3} {
-      lappend gate_taps [add_trunk_buffer clock_gate_tap_$i $cell $x $middle [lindex $level [expr {$i / 2}]]]
-    }
   }
   set level $next
 }
 set taps $level
 
-# Each register joins the tap of its eighth of the strip. A clock gate and
-# its own small tree add about as much delay as the local tree of a tap, so
-# the gates hang directly on a second tap of their eighth. On the register
-# tree they were a whole tree later than the free registers, which put gated
-# port registers outside the window around the mean arrival.
+# Each register and clock gate joins the tap of its eighth of the strip.
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set tap [expr {min(7, max(0, int(($x - $left) * 8 / $width)))}]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect [lindex $gate_taps $tap]
-  } else {
-    $iterm connect [lindex $taps $tap]
-  }
+  $iterm connect [lindex $taps $tap]
 }
 
 # LOCAL TREES
@@ -209,7 +197,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set count [expr {int(($latest - $mean) / $step)}]
     puts [format "cts: tap %d mean latency %.1f ps, %d pads" $segment [expr {$mean * 1e12}] $count]
     if {$count > 0} {
-      pad_ahead [list clock_tap_$segment/A clock_gate_tap_$segment/A] $count clock_pad_${pass}_$segment
+      pad_ahead clock_tap_$segment/A $count clock_pad_${pass}_$segment
       incr padded
     }
   }

@@ -75,6 +75,37 @@ figure.
      - not converged
      - \-
      - \-
+   * - flow-freeze
+     - frozen RTL, 10 um channels, timing-driven placement, clock tree and
+       repair (flow of commit ``c7bd82f``)
+     - clock tree; global route stopped after an hour
+     - +0.01
+     - 0
+     - -41.6
+     - 16,447 after two rounds
+     - \-
+     - 15,870
+   * - flow-wide
+     - frozen RTL, wide sample channels, clock gates on taps of their own
+       (commit ``c6a5492``)
+     - clock tree; global route stopped
+     - +0.81
+     - 0
+     - -5.9
+     - \-
+     - \-
+     - 16,316
+   * - gr-placed
+     - global route of both placed designs, clock nets left out, ten
+       rounds, adjustments 0.4, 0.25 and 0.1
+     - global route
+     - \-
+     - \-
+     - \-
+     - 211 (10 um channels), 21 (wide)
+     - \-
+     - \-
 
-Records: "R13 trial: turned SRAM macros", "Placement of the block" and
+Records: "R13 trial: turned SRAM macros", "Placement of the block",
+"First full pass" and
 "First clock tree and global route".

@@ -11,44 +11,70 @@ block in ASAP7 with ten `fakeram_256x128` macros, closed at 933 MHz
 
 ![layout](runs/layout.png)
 
+The placed block after the clock tree (run `flow-wide`): the three
+coefficient pairs with 10 um channels, and the two sample pairs with their
+wide channels.
+
 ## Status
 
-The RTL, testbench, protocol models, constraints and the flow through the
-clock tree exist, and the placed design meets the 5% bar before the tree.
-The block is not routed and not signed off: no run of `signoff` has reached
-the layout, timing or deck checks yet, and the first global route did not
-converge. Figures name their run in the run table under `runs/`. The
-placement and bench figures are from commit `f4057be`, the mutant figures
-from commit `404c0bc`, and the clock-tree figures from the earlier RTL of
-commit `fd57a0a`.
+The RTL is frozen (commit `953865c`, the last RTL change, which added
+`above_prev` for narrow tiles). The bench, coverage and mutants pass on it,
+and the flow has run through placement, the clock tree with repair and
+global routing. The block is not routed and not signed off: no run has
+reached detailed routing, so there is no GDS, SPEF or hand-off view, and
+`make signoff` has not run. Figures name their run in the run table under
+`runs/`. Bench, coverage and mutant figures are from commit `816280c`; the
+`flow-freeze` run is from the flow of commit `c7bd82f`, and `flow-wide` and
+`gr-placed` from commit `c6a5492`.
+
+### RTL freeze
+
+The outline that 50% utilization gives for the frozen RTL:
+
+| quantity | value |
+|---|---|
+| standard-cell area | 13,266 um2 after synthesis; 14,339 um2 with scan flops, which sizes the core |
+| core | 426.55 x 100.17 um (4.26:1) |
+| die | 428.71 x 102.33 um, 43,870 um2 |
+| north band taken by the cut | 6.72 um of 10 um |
+
+Any RTL change after the freeze needs a reason from a report, a review or a
+failing test.
+
+### Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -42.7 ps before the tree (ideal clocks); -101 ps after the tree | place-td; tree-first | open |
-| hold at FF | >= 0 | -2.8 ps after the tree (flow report, not sign-off) | tree-first | open |
-| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; not timed after routing | - | open |
-| scan shift | 10 ns | in the SDC; shift simulation passes through all 4 chains (5,814, 5,815, 5,814 and 136 flops) | ci-plain | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; +0.81 ps after the tree and repair (flow estimate, not routed) | flow-wide | open |
+| hold at FF and SS | >= 0 | -5.9 ps after the tree (flow estimate) | flow-wide | open |
+| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 379 to 397 ps at the taps | flow-wide | open |
+| scan shift | 10 ns | shift simulation through all 4 chains | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
-| neighbor read-back | <= 9 cycles | 9 (request 5 cycles after the pair, answer 4 later) | bench `latency` | met |
+| neighbor read-back | <= 9 cycles | 9 | bench `latency` | met |
 | dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair | bench `latency` | met |
-| utilization at RTL freeze | 50% | 50% at the floorplan, 56% after placement | place-td | open (RTL not frozen) |
-| density outside channels | <= 60% | 60.2% average; a 10 um bin at 99% in CI's plain placement | tree-first (placement); ci-plain | open |
-| outline | strip of about 5:1 | 4.03:1 (403.6 x 100.2 um core) | place-td | deviation |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | bench, all nine runs | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants | met |
+| utilization at RTL freeze | 50% | 50% at the floorplan | flow-wide | met at floorplan |
+| density outside channels | <= 60% | see `signoff/pending` | CI | open |
+| outline | strip of about 5:1 | 4.26:1 | flow-wide | deviation |
 | signal layers | M1 to M7 | set in the flow; not routed | - | open |
-| SLVT share | <= 28% of cells | 0.1% (60 of 111,126 cells) after placement | ci-plain | open until routed |
+| SLVT share | <= 28% of cells | measured in CI's placement only | CI | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
-| cells | about 50,000 (estimate) | 109,363 after synthesis | synth | deviation |
-| clock tree | taps within 15 ps, port registers within 54 ps | taps spread 27 ps; clk_axi 800 ps against 440 | tree-first | open |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants run of commit `404c0bc` | met |
-| sign-off | SIGNOFF PASS | lock, design and bench pass | CI | open |
+| cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
+| clock taps | within 15 ps | 12.4 ps | flow-freeze | met before routing |
+| port registers | within 5% (53.6 ps) of the mean | 57.2 ps; gated registers trail free ones by about 116 ps | flow-freeze | open |
+| global route | no overflow | 21 overflow after ten rounds of the placed design (clock nets out) | gr-placed | open |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass | CI | open |
 
 ## Deviations
 
-- The outline is 4.03:1, not the customer's 5:1. Turned macros failed pin
-  access in the turned-macro trial (run record "R13 trial: turned SRAM
-  macros"), and a 5:1 core of the same area would be 90 um tall, less than
-  the 100 um that an upright macro and its bands need.
+- The outline is 4.26:1, not the customer's 5:1. The fakeram abstract would
+  allow turned macros, but in a FinFET process a macro turned by 90 degrees
+  puts its bit cells across the fixed direction of fins and gates, so the
+  macros stand upright and the core must be as tall as a macro and its
+  bands (100 um). A 5:1 strip at 84 um macros would need the utilization
+  lowered, which is the customer's to trade.
 - The block maps to about 108,000 cells, not the 50,000 of the first
   estimate. The availability maps, the coefficient flags and the sample
   buffer's forwarding dominate, and the descriptor queues that were to set
@@ -81,12 +107,14 @@ in SIGNOFF PASS signs the design off.
 ## Use
 
 ```
-make ci                  # the test command: signoff's lock, design and bench checks,
-                         # the flow through global placement, the early sign-off run
-                         # and the floorplan and scan check
+make ci                  # the test command: signoff's lock, design, bench, mutant and
+                         # coverage checks, the flow through scan stitching, the early
+                         # sign-off run and the own floorplan, placement and scan checks
 make model               # the protocol models (outside CI, a few minutes)
 make throughput          # the sustained workload at DESC_DEPTH 8, 16 and 24
-make signoff             # every stage to GDS, the hand-off views and a whole sign-off run (hours)
+make signoff             # every stage to GDS, the hand-off views, a whole sign-off run
+                         # and the own checks on the final database (hours)
+make pictures            # layout and congestion pictures from the final DEF
 ```
 
 `build/` is created by the flow. Each stage writes its database under
