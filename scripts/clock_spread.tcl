@@ -65,6 +65,7 @@ puts "clock_spread: [dict size $port_registers] port registers"
 # slow corner, midway between early and late.
 set report [open $::env(REPORT) w]
 set found 0
+set failures {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times {}
   set port_times {}
@@ -85,6 +86,13 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set far [tcl::mathfunc::max {*}[lmap time $port_times {expr {abs($time - $mean)}}]]
     puts $report [format "%-8s %6d port registers, farthest %5.1f ps from the mean" \
       $clock [llength $port_times] $far]
+    # Sign-off allows 5% of the period or 30 ps, whichever is larger.
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {max(0.05 * $period, 30.0)}]
+    if {$far > $window} {
+      lappend failures [format "fail: port_spread %s port register %.1f ps from the mean, window %.1f ps" \
+        $clock $far $window]
+    }
   }
   incr found
 }
@@ -100,3 +108,9 @@ if {!$found} {
   error "clock_spread: no register has a propagated clock"
 }
 puts [exec cat $::env(REPORT)]
+foreach failure $failures {
+  puts $failure
+}
+if {[llength $failures]} {
+  exit 1
+}
