@@ -55,8 +55,8 @@ failing test.
 | dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair | bench `latency` | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | bench, all nine runs | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants | met |
-| utilization at RTL freeze | 50% | 50% at the floorplan | flow-wide | met at floorplan |
-| density outside channels | <= 60% | see `signoff/pending` | CI | open |
+| utilization at RTL freeze | 50% | 50% at the floorplan; 54.3% after CI's placement without timing | CI | met at floorplan |
+| density outside channels | <= 60%, 10 um bins <= 85% | one bin at 98% over the coefficient pairs, where the parser's coefficient pins bunch; the check measures bins, not the 60% average | CI | open |
 | outline | strip of about 5:1 | 4.26:1 | flow-wide | deviation |
 | signal layers | M1 to M7 | set in the flow; not routed | - | open |
 | SLVT share | <= 28% of cells | measured in CI's placement only | CI | open until routed |
