@@ -85,9 +85,18 @@ register sits one gate and its small tree (about 116 ps on the worst path)
 behind a free one. ``flow-wide`` tried a second tap in each eighth that
 drove the gates directly. Without a tree below that tap the gate pins saw
 a long net, and the gated branches spread further, to 74.4 ps, with 7,785
-hold buffers against 2,945, so the change was taken out again. A tree
-builder that balances through the gates (``-balance_levels`` with the gated
-nets left to it) is the next thing to try.
+hold buffers against 2,945, so the change was taken out again.
+
+A third try (``tree-lift``, on the wide floorplan) moved each gate's clock
+pin two levels up its tap's tree after the tree was built. The upper nets
+are long, and the gated branches came out later still::
+
+    clk       17447 registers, latency  380.6 to  675.7 ps, mean  484.8, spread 295.1 ps
+    clk        1131 port registers, farthest  96.3 ps from the mean
+
+It also left 45 leaf buffers without a load, and was not kept. A tree
+builder that balances through the gates (``-balance_levels``, with the
+gated nets left to it rather than listed) is the next thing to try.
 
 The hold miss left in ``flow-freeze`` is one shift path from a free
 register into a gated one::

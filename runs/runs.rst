@@ -95,6 +95,16 @@ figure.
      - \-
      - \-
      - 16,316
+   * - tree-lift
+     - wide floorplan, clock gates moved two levels up their tap's tree
+       after it was built (not kept)
+     - clock tree, stopped in repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - gr-placed
      - global route of both placed designs, clock nets left out, ten
        rounds, adjustments 0.4, 0.25 and 0.1
