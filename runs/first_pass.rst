@@ -94,9 +94,11 @@ are long, and the gated branches came out later still::
     clk       17447 registers, latency  380.6 to  675.7 ps, mean  484.8, spread 295.1 ps
     clk        1131 port registers, farthest  96.3 ps from the mean
 
-It also left 45 leaf buffers without a load, and was not kept. A tree
-builder that balances through the gates (``-balance_levels``, with the
-gated nets left to it rather than listed) is the next thing to try.
+It also left 45 leaf buffers without a load, and was not kept. Two ways
+are left to try: the gates' own taps of ``flow-wide`` with their nets
+listed for the tree builder, so that each gets a small tree of its own in
+place of one long net, or a tree builder that balances through the gates
+(``-balance_levels``, with the gated nets left to it rather than listed).
 
 The hold miss left in ``flow-freeze`` is one shift path from a free
 register into a gated one::
