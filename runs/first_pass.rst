@@ -32,7 +32,9 @@ Runs
 
 ``flow-freeze`` kept the 10 um channels of the plan. ``flow-wide`` put four
 fifths of the sample span's spare width into the two sample channels
-(34.9 um each). Both used the same netlist and core.
+(34.9 um each) and tried clock gates on taps of their own. ``tree-wide``
+is the flow as it stands: wide channels, gates on the tap trees. All used
+the same netlist and core.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +106,20 @@ The hold miss left in ``flow-freeze`` is one shift path from a free
 register into a gated one::
 
     scoreboard.busy_row[3732]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  420.9  379.3  -41.6 (VIOLATED)
+
+The flow as it stands (``tree-wide``) keeps the gates on the tap trees and
+the wide sample channels. Its own clock report on the tree before repair::
+
+    clk       17447 registers, latency  374.1 to  533.1 ps, mean  421.7, spread 159.0 ps
+    clk        1131 port registers, farthest  46.1 ps from the mean
+
+so the port registers lie inside the 53.6 ps window before routing, with
+7.5 ps to spare. The taps came out between 378.0 and 390.2 ps (12.2 ps),
+``clk_axi`` at 377.2 ps, and repair inserted 3,163 hold buffers and left::
+
+    worst slack max -0.57
+    worst slack min -0.19
+    tns max -1.12
 
 Global route
 ------------

@@ -95,6 +95,16 @@ figure.
      - \-
      - \-
      - 16,316
+   * - tree-wide
+     - wide floorplan, clock tree and repair as the flow stands (commit
+       ``f01a440``)
+     - clock tree
+     - -0.57
+     - -1.1
+     - -0.19
+     - \-
+     - \-
+     - 15,859
    * - tree-lift
      - wide floorplan, clock gates moved two levels up their tap's tree
        after it was built (not kept)

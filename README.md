@@ -24,8 +24,9 @@ global routing. The block is not routed and not signed off: no run has
 reached detailed routing, so there is no GDS, SPEF or hand-off view, and
 `make signoff` has not run. Figures name their run in the run table under
 `runs/`. Bench, coverage and mutant figures are from commit `816280c`; the
-`flow-freeze` run is from the flow of commit `c7bd82f`, and `flow-wide` and
-`gr-placed` from commit `c6a5492`.
+`flow-freeze` run is from the flow of commit `c7bd82f`, `flow-wide` and
+`gr-placed` from commit `c6a5492`, and `tree-wide`, the flow as it stands,
+from commit `f01a440`.
 
 ### RTL freeze
 
@@ -45,9 +46,9 @@ failing test.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; +0.81 ps after the tree and repair (flow estimate, not routed) | flow-wide | open |
-| hold at FF and SS | >= 0 | -5.9 ps after the tree (flow estimate) | flow-wide | open |
-| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 379 to 397 ps at the taps | flow-wide | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair (flow estimate, not routed) | tree-wide | open |
+| hold at FF and SS | >= 0 | -0.19 ps after the tree (flow estimate) | tree-wide | open |
+| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
 | scan shift | 10 ns | shift simulation through all 4 chains | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
@@ -62,8 +63,8 @@ failing test.
 | SLVT share | <= 28% of cells | measured in CI's placement only | CI | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
-| clock taps | within 15 ps | 12.4 ps | flow-freeze | met before routing |
-| port registers | within 5% (53.6 ps) of the mean | 57.2 ps; gated registers trail free ones by about 116 ps | flow-freeze | open |
+| clock taps | within 15 ps | 12.2 ps (flow estimate) | tree-wide | met before routing |
+| port registers | within 5% (53.6 ps) of the mean | 46.1 ps on the tree before repair (own clock report); gated registers still trail free ones | tree-wide | met before routing |
 | global route | no overflow | 21 overflow after ten rounds of the placed design (clock nets out) | gr-placed | open |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass | CI | open |
 
