@@ -144,6 +144,17 @@ widened to 34.9 um, so that the logic sits next to the pins. On the placed
 designs, with the clock nets left out and ten rounds each, the narrow
 channels gave 211 overflow and the wide ones 21, with 4% less wire.
 
+Ten rounds on the ``tree-wide`` database after the tree, with the clock
+nets and hold buffers, end at 47::
+
+    M2              570043        292546           51.32%             1 /  0 /  7
+    M4              895588        360533           40.26%             1 /  0 / 14
+    M6             1044247        422100           40.42%             1 /  0 / 26
+    Total          5472474       1801004           32.91%             3 /  0 / 47
+
+The route stage itself, with its fifty rounds, repair and detailed
+routing, has not run on it.
+
 Not run
 -------
 

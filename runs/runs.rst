@@ -102,7 +102,7 @@ figure.
      - -0.57
      - -1.1
      - -0.19
-     - \-
+     - 47 after ten rounds
      - \-
      - 15,859
    * - tree-lift

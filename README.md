@@ -6,8 +6,8 @@ Macapa-VPS (`vps`) is the VPDU pipeline sequencer and sample buffer of an
 intra neighbors are reconstructed, keeps coefficients in a ping-pong of two
 banks, adds residuals to predictions in eight lanes, and holds two VPDUs of
 reconstructed samples for neighbor reads and the loop filter. It is one flat
-block in ASAP7 with ten `fakeram_256x128` macros, closed at 933 MHz
-(1,072 ps).
+block in ASAP7 with ten `fakeram_256x128` macros, to be closed at
+933 MHz (1,072 ps).
 
 ![layout](runs/layout.png)
 
@@ -49,7 +49,7 @@ failing test.
 | clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair (flow estimate, not routed) | tree-wide | open |
 | hold at FF and SS | >= 0 | -0.19 ps after the tree (flow estimate) | tree-wide | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
-| scan shift | 10 ns | shift simulation through all 4 chains | CI | open until routed |
+| scan shift | 10 ns | shift simulation passes through all 4 chains (5,816, 5,815, 5,816 and 136 flops) of CI's stitched netlist | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
 | neighbor read-back | <= 9 cycles | 9 | bench `latency` | met |
@@ -60,12 +60,12 @@ failing test.
 | density outside channels | <= 60%, 10 um bins <= 85% | one bin at 98% over the coefficient pairs, where the parser's coefficient pins bunch; the check measures bins, not the 60% average | CI | open |
 | outline | strip of about 5:1 | 4.26:1 | flow-wide | deviation |
 | signal layers | M1 to M7 | set in the flow; not routed | - | open |
-| SLVT share | <= 28% of cells | measured in CI's placement only | CI | open until routed |
+| SLVT share | <= 28% of cells | 0.0% (43 of 112,209 cells) in CI's placement | CI | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
 | clock taps | within 15 ps | 12.2 ps (flow estimate) | tree-wide | met before routing |
 | port registers | within 5% (53.6 ps) of the mean | 46.1 ps on the tree before repair (own clock report); gated registers still trail free ones | tree-wide | met before routing |
-| global route | no overflow | 21 overflow after ten rounds of the placed design (clock nets out) | gr-placed | open |
+| global route | no overflow | 47 overflow after ten rounds of the database after the tree (577 with 10 um channels); not run to the end | tree-wide | open |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass | CI | open |
 
 ## Deviations
