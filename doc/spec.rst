@@ -574,11 +574,15 @@ mid-height, and local trees from the taps reach their registers at one
 target latency. A plain trunk with taps every 50 um would put the end taps
 100 ps or more behind the middle one, and port registers at both ends would
 miss the window of 5% of the period (54 ps) from the mean arrival that
-sign-off holds on ASAP7. The clock gates hang on the register tree, so a
-gated register is about one gate and its small tree (some 100 ps) behind
-a free one (run record "First full pass"). The SRAM clock pins are taken off the net before
-the tree is built and hung on the register tree after it, so they are not
-put on a tree of their own. ``clk_axi`` has a small tree at the west end,
-padded to the same latency. Every port register must lie within 54 ps of
-the mean arrival, and the clock-tree report of the flow prints each port
-register's spread.
+sign-off holds on ASAP7. The trunk buffers stand beside the macros, and
+each tap is padded in whole buffer steps and then trimmed by the size of
+its own buffer, so the taps end within 15 ps of each other.
+
+The clock gates hang on the tap trees like registers, so a gated register
+trails a free one by about one gate and its small tree (some 100 ps, run
+record "First full pass"). The SRAM clock pins are taken off the net
+before the tree is built and hung on the register tree after it, so they
+are not put on a tree of their own. ``clk_axi`` has a small tree at the
+west end, padded to the same latency. Every port register must lie within
+54 ps of the mean arrival. The project's clock report prints the spread and
+fails outside that window.
