@@ -20,7 +20,7 @@ endif
 # Scan flops are swapped in once the grid is built, and the chains are
 # stitched by location once the cells are placed. Stitching adds only
 # connections, so the placement stays legal and the clock tree follows.
-STAGES = synth floorplan pdn scan_replace place scan_stitch cts route final
+STAGES = synth floorplan pdn scan_replace place scan_stitch cts groute route final
 
 script_floorplan = flow/floorplan.tcl
 script_pdn = flow/pdn.tcl
@@ -28,6 +28,7 @@ script_scan_replace = flow/scan_replace.tcl
 script_place = flow/place.tcl
 script_scan_stitch = flow/scan_stitch.tcl
 script_cts = flow/cts.tcl
+script_groute = flow/groute.tcl
 script_route = flow/route.tcl
 script_final = flow/finish.tcl
 
@@ -37,7 +38,8 @@ previous_scan_replace = pdn
 previous_place = scan_replace
 previous_scan_stitch = place
 previous_cts = scan_stitch
-previous_route = cts
+previous_groute = cts
+previous_route = groute
 previous_final = route
 
 output_synth = $(BUILD_DIR)/synth/vps.v

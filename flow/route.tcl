@@ -1,57 +1,16 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/cts/vps.odb
+# DETAILED ROUTE
+# The database after global routing holds the guides, the repaired netlist
+# and the decap, so routing starts from it alone.
+read_db $build/groute/vps.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_parasitics
-set_dont_use $dont_use
 set out $build/route
 file mkdir $out
 
-# GLOBAL ROUTE
-# M2 carries the cells' pin access and M3 the short hops between rows, so
-# they keep more of their tracks in reserve than the long layers above.
-# East-west demand binds in this strip: with 0.5, 0.35 and 0.2 the router
-# still had M4 and M6 overflow after an hour, and with these it was down to
-# 577 after ten rounds on the same placement.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
-
-# REPAIR ON GLOBAL ROUTES
-# The kit has no antenna rules, so the check stands in for a repair.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.005
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-check_antennas
-
-# DECAP
-# Decap goes in ahead of detailed routing, so that the router sees it. Cells
-# dropped in after routing can sit too close to its wires.
-set decap {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
-    lappend decap ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix DECAP_ $decap
-global_connect
-
-# DETAILED ROUTE
 detailed_route -output_drc $out/violations.rpt \
   -save_guide_updates -verbose 1
 check_antennas

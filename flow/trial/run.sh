@@ -23,6 +23,7 @@ openroad -exit -threads $NUM_THREADS flow/place.tcl > $BUILD_DIR/place.log 2>&1
 cp $BUILD_DIR/place/vps.odb $BUILD_DIR/scan_stitch/vps.odb
 
 openroad -exit -threads $NUM_THREADS flow/cts.tcl > $BUILD_DIR/cts.log 2>&1
+openroad -exit -threads $NUM_THREADS flow/groute.tcl > $BUILD_DIR/groute.log 2>&1
 openroad -exit -threads $NUM_THREADS flow/route.tcl > $BUILD_DIR/route.log 2>&1
 openroad -exit -threads $NUM_THREADS flow/finish.tcl > $BUILD_DIR/finish.log 2>&1
 $PYTHON_EXE flow/trial/drc.py $BUILD_DIR/final r13_trial > $BUILD_DIR/drc.log 2>&1
