@@ -572,10 +572,11 @@ Resets
 ------
 
 Each reset is synchronous and active low, sampled by a register on entry and
-passed to the units through a short pipeline. While a reset is asserted, and
-for at most four cycles of its clock after it is sampled high, no port of
-that domain accepts a transfer (every ready and every valid it drives is
-low).
+passed to the units through a short pipeline. From the second rising edge
+that samples a reset low until at most four cycles of its clock after it is
+sampled high, no port of that domain accepts a transfer (every ready and
+every valid it drives is low). Before that edge the units still hold their
+earlier state, which after power-on is unknown.
 
 ``rst_n`` alone resets every core unit: walker, scoreboard, queues, bank and
 slot ownership, coded-word flags, reconstruction and the core registers

@@ -992,7 +992,10 @@ module vps_tb;
           case_loaded = 1'b0;
         end
         if (reset_low_run >= 5) quiet = 1'b1;
-        if (reset_low_run >= 2 && pr_nbr_rsp_valid) fail("neighbor response while rst_n is asserted");
+        // After power-on the response pipeline keeps what it woke with until
+        // the unit reset acts, one edge behind the entry register.
+        if (reset_low_run >= 2 && cycle >= 3 && pr_nbr_rsp_valid)
+          fail("neighbor response while rst_n is asserted");
       end else begin
         if (reset_low_run >= 5) begin
           quiet = 1'b1;
@@ -2440,6 +2443,8 @@ module vps_tb;
     axi_rready = 1'b1;
     cycle = 0;
     axi_cycle = 0;
+    reset_low_run = 0;
+    axi_reset_low_run = 0;
     errors = 0;
     first_error = "";
     finished = 1'b0;
