@@ -20,7 +20,9 @@ endif
 # Scan flops are swapped in once the grid is built, and the chains are
 # stitched by location once the cells are placed. Stitching adds only
 # connections, so the placement stays legal and the clock tree follows.
-STAGES = synth floorplan pdn scan_replace place scan_stitch cts groute route final
+# Stage eco times the routed block on extracted parasitics, and repairs and
+# reroutes only when it misses; otherwise it passes the database on.
+STAGES = synth floorplan pdn scan_replace place scan_stitch cts groute route eco final
 
 script_floorplan = flow/floorplan.tcl
 script_pdn = flow/pdn.tcl
@@ -30,6 +32,7 @@ script_scan_stitch = flow/scan_stitch.tcl
 script_cts = flow/cts.tcl
 script_groute = flow/groute.tcl
 script_route = flow/route.tcl
+script_eco = flow/eco.tcl
 script_final = flow/finish.tcl
 
 previous_floorplan = synth
@@ -40,7 +43,8 @@ previous_scan_stitch = place
 previous_cts = scan_stitch
 previous_groute = cts
 previous_route = groute
-previous_final = route
+previous_eco = route
+previous_final = eco
 
 output_synth = $(BUILD_DIR)/synth/vps.v
 $(foreach stage,$(filter-out synth,$(STAGES)),$(eval output_$(stage) = $(BUILD_DIR)/$(stage)/vps.odb))
@@ -56,9 +60,10 @@ export CELL_MODELS = $(BUILD_DIR)/cell_models
 # because CI and every new checkout lay the files anew. The stamp is
 # rewritten only when its digest changes, and the previous stage's stamp is
 # one of the inputs, so a change runs on down the flow.
+extra_inputs_eco = flow/extract.tcl
 COMMON_INPUTS = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/common.tcl)
 inputs_synth = flow/synth.tcl flow/config.mk $(RTL_FILES)
-inputs_stage = $(script_$(1)) $(COMMON_INPUTS) $(BUILD_DIR)/$(previous_$(1))/inputs.sha
+inputs_stage = $(script_$(1)) $(extra_inputs_$(1)) $(COMMON_INPUTS) $(BUILD_DIR)/$(previous_$(1))/inputs.sha
 
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
@@ -171,9 +176,11 @@ check_early: scan_stitch
 
 # SIGN-OFF
 # Every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vps || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vps $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_placed STITCHED_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_floorplan FLOORPLAN_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_scan_shift SCAN_NETLIST=$(BUILD_DIR)/final/vps.v SCAN_WORK=$(BUILD_DIR)/scan_shift_final \

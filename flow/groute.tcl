@@ -20,15 +20,17 @@ set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+write_db $out/global_route.odb
 
 # REPAIR ON GLOBAL ROUTES
-# The kit has no antenna rules, so the check stands in for a repair.
+# Hold waits for the extracted parasitics of stage eco, because here each
+# hold buffer makes the router update its routes at once (488 buffers took
+# 80 minutes).
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 global_route -start_incremental
 repair_design
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.005
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
@@ -46,10 +48,11 @@ check_antennas
 
 # DECAP
 # Decap goes in ahead of detailed routing, so that the router sees it. Cells
-# dropped in after routing can sit too close to its wires.
+# dropped in after routing can sit too close to its wires. Every decap cell
+# is an even number of sites wide, so fill cells close the odd gaps.
 set decap {}
 foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend decap ${cell}_ASAP7_75t_$vt
   }
 }

@@ -114,9 +114,14 @@ make ci                  # the test command: signoff's lock, design, bench, muta
 make model               # the protocol models (outside CI, a few minutes)
 make throughput          # the sustained workload at DESC_DEPTH 8, 16 and 24
 make signoff             # every stage to GDS, the hand-off views, a whole sign-off run
-                         # and the own checks on the final database (hours)
+                         # and the own checks on the final database (hours);
+                         # SIGNOFF_ARGS=--record renews runs/signoff.csv
 make pictures            # layout and congestion pictures from the final DEF
 ```
 
 `build/` is created by the flow. Each stage writes its database under
 `build/vps/STAGE/` and is redone when the content of its inputs changes.
+The stages are synth, floorplan, pdn, scan_replace, place, scan_stitch,
+cts, groute (global route, repair and decap), route (detailed route), eco
+(timing on extracted parasitics, with repair and rerouting only on a miss)
+and final (fill, DEF, netlist and GDS).
