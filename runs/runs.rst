@@ -125,7 +125,47 @@ figure.
      - 211 (10 um channels), 21 (wide)
      - \-
      - \-
+   * - logic-early
+     - ``signoff`` logic checks and gate simulation on CI's stitched
+       netlist in place of the final one (commit ``30efe32``)
+     - logic checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - full-1
+     - whole flow from an empty build folder, 10 threads (commit
+       ``97763c8``)
+     - global route; stopped in decap placement
+     - -142.2 (estimate)
+     - -7,717
+     - -49.2
+     - 0
+     - \-
+     - \-
+   * - full-2
+     - ``full-1`` again from the tree, hold left to stage eco, fill with
+       decap (commit ``2b09b54``)
+     - global route and repair; detailed route running
+     - -103.8 after repair (estimate)
+     - -4,067
+     - -130.0
+     - 0
+     - \-
+     - \-
+   * - tree-cluster
+     - the tree of ``full-2`` with leaf clusters of at most 25 um and 10
+       registers (not kept)
+     - clock tree, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: "R13 trial: turned SRAM macros", "Placement of the block",
-"First full pass" and
-"First clock tree and global route".
+"First full pass",
+"First clock tree and global route" and "Full pass to GDS".

@@ -18,15 +18,30 @@ wide channels.
 ## Status
 
 The RTL is frozen (commit `953865c`, the last RTL change, which added
-`above_prev` for narrow tiles). The bench, coverage and mutants pass on it,
-and the flow has run through placement, the clock tree with repair and
-global routing. The block is not routed and not signed off: no run has
-reached detailed routing, so there is no GDS, SPEF or hand-off view, and
-`make signoff` has not run. Figures name their run in the run table under
-`runs/`. Bench, coverage and mutant figures are from commit `816280c`; the
-`flow-freeze` run is from the flow of commit `c7bd82f`, `flow-wide` and
-`gr-placed` from commit `c6a5492`, and `tree-wide`, the flow as it stands,
-from commit `f01a440`.
+`above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
+The flow has run from an empty build folder through placement, the clock
+tree, a global route without overflow and repair on it (run `full-2`,
+flow of commit `2b09b54`). The block is not routed and not signed off: no
+run has finished detailed routing, so there is no GDS, SPEF or hand-off
+view, and `make signoff` has not run to the end. The record "Full pass to
+GDS" under `runs/` gives the figures and what did not run. The logic checks of `signoff`
+(size, structure, equivalence, RTL proof, crossings and gate simulation)
+pass on CI's stitched netlist, run `logic-early`, standing in for the
+final netlist.
+
+The clock tree is the main open item. In the flow's estimate after the
+tree, gated registers of the scoreboard are clocked up to 504.7 ps, against
+390.2 ps at the latest tap, and some gated branches span 116 um. On the
+global routes one such branch reaches its register with a clock slew of
+364 ps at the fast corner (sign-off allows 60 ps at the typical one), and
+hold at global route is -130.0 ps. The estimate after the tree did not show
+that slew.
+
+Figures name their run in the run table under `runs/`. Bench, coverage and
+mutant figures are from commit `30efe32` (CI); `full-1` and `full-2` are
+from the flows of commits `97763c8` and `2b09b54`, `logic-early` from
+commit `30efe32`, and the older runs from the commits that the run table
+gives.
 
 ### RTL freeze
 
@@ -46,8 +61,8 @@ failing test.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair (flow estimate, not routed) | tree-wide | open |
-| hold at FF and SS | >= 0 | -0.19 ps after the tree (flow estimate) | tree-wide | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps (TNS -4,067 ps) after repair on the global routes (estimates, not extracted) | full-2 | open |
+| hold at FF and SS | >= 0 | -0.19 ps after the tree; -130.0 ps on the global routes, at a gated scoreboard branch (estimates) | full-2 | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
 | scan shift | 10 ns | shift simulation passes through all 4 chains (5,816, 5,815, 5,816 and 136 flops) of CI's stitched netlist | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
@@ -63,10 +78,12 @@ failing test.
 | SLVT share | <= 28% of cells | 0.0% (43 of 112,209 cells) in CI's placement | CI | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
-| clock taps | within 15 ps | 12.2 ps (flow estimate) | tree-wide | met before routing |
+| clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate) | full-2 | met before routing |
 | port registers | within 5% (53.6 ps) of the mean | 46.1 ps on the tree before repair (own clock report); gated registers still trail free ones | tree-wide | met before routing |
-| global route | no overflow | 47 overflow after ten rounds of the database after the tree (577 with 10 um channels); not run to the end | tree-wide | open |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass | CI | open |
+| clock slew | <= 60 ps at TT | 364 ps at FF on one gated branch of the global routes (estimate) | full-2 | open |
+| global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire | full-1, full-2 | met |
+| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on CI's stitched netlist in place of the final one | logic-early | open until the final netlist |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run yet | CI | open |
 
 ## Deviations
 
