@@ -192,10 +192,15 @@ checks above ran on CI's stitched netlist, not on the final one.
 Next
 ----
 
-- The clock tree: keep leaf buffers near their registers on the gated
-  branches, bound clock slew in the flow (60 ps at the typical corner),
-  and find why the trunk's first stage is three times slower on the global
-  routes than in the estimate.
+- The clock tree. Some gates' registers lie in two groups far apart. The
+  tree builder's log for ``gated_clock_136`` gives a sink region 115 um
+  wide, an average sink wire of 95.06 um (16.87 um for its neighbour
+  ``gated_clock_137``) and three dummy loads, so its H-tree puts leaf
+  buffers in the empty middle. A gate whose registers split into groups
+  could be cloned, one gate for each group, placed beside it. The flow
+  must also bound clock slew (60 ps at the typical corner), and the
+  trunk's first stage, three times slower on the global routes than in
+  the estimate, needs a look at its layers.
 - The repair at global route costs about ten seconds a buffer, because
   each change updates the routes. Stage eco repairs on extracted
   parasitics instead, and has not run yet.
