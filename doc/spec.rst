@@ -580,7 +580,11 @@ its own buffer, so the taps end within 15 ps of each other.
 
 The clock gates hang on the tap trees like registers, so a gated register
 trails a free one by about one gate and its small tree (some 100 ps, run
-record "First full pass"). The SRAM clock pins are taken off the net
+record "First full pass"). A gate whose registers lie in groups more than
+20 um apart along the strip is cloned, one gate beside each group, because
+the tree builder would otherwise put the leaf buffers in the empty middle
+and the clock slew at those registers would exceed 100 ps (run record
+"Full pass to GDS"). The SRAM clock pins are taken off the net
 before the tree is built and hung on the register tree after it, so they
 are not put on a tree of their own. ``clk_axi`` has a small tree at the
 west end, padded to the same latency. Every port register must lie within

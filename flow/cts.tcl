@@ -23,6 +23,62 @@ proc insts_of {master_pattern} {
   return $found
 }
 
+# GATE CLONES
+# Some gates' registers lie in groups far apart, and the tree builder's
+# H-tree then puts their leaf buffers in the empty middle. Each group
+# further than 20 um along the strip from the last gets a clone of the gate
+# beside it, and the gate moves to its own group.
+set group_gap [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set clones 0
+foreach gate [insts_of ICG*] {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group end 0] > $group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block "[$gate getName]_clone_${index}_gclk"]
+    [$clone findITerm GCLK] connect $output
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $output
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+    incr clones
+  }
+}
+puts "cts: $clones gate clones"
+detailed_placement
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers that talk to them. They are hung on the register

@@ -149,6 +149,38 @@ unchanged and put 129 pins over 60 ps instead of 74: the gated nets are
 clustered by the buffers' load, not by those settings. The cause of the
 far leaf buffer is not found yet.
 
+Gate clones (run ``tree-clone``, tree only, then kept in the flow) split
+each gate whose registers leave a gap of more than 20 um along the strip,
+one gate for each group, placed at the group's centre. On the same
+database this made 47 clones. In the estimate after the tree, before
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst clock slew (ps)
+     - pins over 60 ps
+     - pins over 100 ps
+     - latest register (ps)
+     - registers over 450 ps
+   * - as in ``full-2``
+     - 121.7
+     - 74
+     - 16
+     - 526.6
+     - 1,621
+   * - ``tree-clone``
+     - 66.0
+     - 56
+     - 0
+     - 491.2
+     - 1,050
+
+The worst slew is now at a gate's clock pin on a tap tree, not at a gated
+register. The clones have not been through global routing, and gated
+registers still trail the taps (383.7 ps at the latest).
+
 Repair on the global routes
 ---------------------------
 
@@ -196,11 +228,11 @@ Next
   tree builder's log for ``gated_clock_136`` gives a sink region 115 um
   wide, an average sink wire of 95.06 um (16.87 um for its neighbour
   ``gated_clock_137``) and three dummy loads, so its H-tree puts leaf
-  buffers in the empty middle. A gate whose registers split into groups
-  could be cloned, one gate for each group, placed beside it. The flow
-  must also bound clock slew (60 ps at the typical corner), and the
-  trunk's first stage, three times slower on the global routes than in
-  the estimate, needs a look at its layers.
+  buffers in the empty middle. The gate clones above answer that in the
+  estimate and must now be judged on the global routes. The flow must
+  also bound clock slew (60 ps at the typical corner), and the trunk's
+  first stage, three times slower on the global routes than in the
+  estimate, needs a look at its layers.
 - The repair at global route costs about ten seconds a buffer, because
   each change updates the routes. Stage eco repairs on extracted
   parasitics instead, and has not run yet.

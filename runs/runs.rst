@@ -165,6 +165,16 @@ figure.
      - \-
      - \-
      - \-
+   * - tree-clone
+     - the tree of ``full-2`` with a clone of each gate for each group of
+       its registers (kept)
+     - clock tree, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: "R13 trial: turned SRAM macros", "Placement of the block",
 "First full pass",

@@ -35,13 +35,17 @@ tree, gated registers of the scoreboard are clocked up to 504.7 ps, against
 global routes one such branch reaches its register with a clock slew of
 364 ps at the fast corner (sign-off allows 60 ps at the typical one), and
 hold at global route is -130.0 ps. The estimate after the tree did not show
-that slew.
+that slew. The flow now clones each gate whose registers lie in groups far
+apart (47 clones), which in the estimate after the tree takes the worst
+clock slew from 121.7 ps to 66.0 ps and the latest register from 526.6 ps
+to 491.2 ps (run `tree-clone`). This tree has not been routed yet, and
+`full-2` ran without it.
 
 Figures name their run in the run table under `runs/`. Bench, coverage and
 mutant figures are from commit `30efe32` (CI); `full-1` and `full-2` are
 from the flows of commits `97763c8` and `2b09b54`, `logic-early` from
-commit `30efe32`, and the older runs from the commits that the run table
-gives.
+commit `30efe32`, `tree-clone` from the flow as it stands, and the older
+runs from the commits that the run table gives.
 
 ### RTL freeze
 
@@ -80,7 +84,7 @@ failing test.
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
 | clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate) | full-2 | met before routing |
 | port registers | within 5% (53.6 ps) of the mean | 46.1 ps on the tree before repair (own clock report); gated registers still trail free ones | tree-wide | met before routing |
-| clock slew | <= 60 ps at TT | 364 ps at FF on one gated branch of the global routes (estimate) | full-2 | open |
+| clock slew | <= 60 ps at TT | 364 ps at FF on one gated branch of the global routes (estimate); 66.0 ps worst in the estimate after the tree with gate clones | full-2, tree-clone | open |
 | global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire | full-1, full-2 | met |
 | logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on CI's stitched netlist in place of the final one | logic-early | open until the final netlist |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run yet | CI | open |
