@@ -24,10 +24,10 @@ tree, a global route without overflow and repair on it (run `full-2`,
 flow of commit `2b09b54`). The block is not routed and not signed off: no
 run has finished detailed routing, so there is no GDS, SPEF or hand-off
 view, and `make signoff` has not run to the end. The record "Full pass to
-GDS" under `runs/` gives the figures and what did not run. The logic checks of `signoff`
-(size, structure, equivalence, RTL proof, crossings and gate simulation)
-pass on CI's stitched netlist, run `logic-early`, standing in for the
-final netlist.
+GDS" under `runs/` gives the figures and what did not run. The logic
+checks of `signoff` (size, structure, equivalence, RTL proof, crossings
+and gate simulation) pass on CI's stitched netlist, run `logic-early`,
+standing in for the final netlist.
 
 The clock tree is the main open item. In the flow's estimate after the
 tree, gated registers of the scoreboard are clocked up to 504.7 ps, against
@@ -37,8 +37,8 @@ global routes one such branch reaches its register with a clock slew of
 hold at global route is -130.0 ps. The estimate after the tree did not show
 that slew. The flow now clones each gate whose registers lie in groups far
 apart (47 clones), which in the estimate after the tree takes the worst
-clock slew from 121.7 ps to 66.0 ps and the latest register from 526.6 ps
-to 491.2 ps (run `tree-clone`). This tree has not been routed yet, and
+clock slew from 121.7 ps to 66.0 ps and, before repair, the latest
+register from 526.6 ps to 491.2 ps (run `tree-clone`). This tree has not been routed yet, and
 `full-2` ran without it.
 
 Figures name their run in the run table under `runs/`. Bench, coverage and
