@@ -178,8 +178,34 @@ repair:
      - 1,050
 
 The worst slew is now at a gate's clock pin on a tap tree, not at a gated
-register. The clones have not been through global routing, and gated
-registers still trail the taps (383.7 ps at the latest).
+register. Gated registers still trail the taps (383.7 ps at the latest).
+
+Run ``clone-1`` then ran the committed tree stage whole on the same
+database. Against ``full-2`` after the tree and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold buffers
+     - taps (ps)
+   * - ``full-2``
+     - -0.57
+     - -1.12
+     - -0.19
+     - 3,163
+     - 378.0 to 390.2
+   * - ``clone-1``
+     - +0.21
+     - 0
+     - -0.56
+     - 2,942
+     - 371.9 to 383.7
+
+Its global route had not finished when this record was written.
 
 Repair on the global routes
 ---------------------------

@@ -175,6 +175,16 @@ figure.
      - \-
      - \-
      - \-
+   * - clone-1
+     - the tree stage with gate clones on the database of ``full-2``
+       (commit ``7500713``)
+     - clock tree and repair; global route running
+     - +0.21
+     - 0
+     - -0.56
+     - \-
+     - \-
+     - \-
 
 Records: "R13 trial: turned SRAM macros", "Placement of the block",
 "First full pass",
