@@ -238,14 +238,40 @@ enable. Two things stand out for the tree: the gated branch adds about
 corner on the global routes. At the fast corner it takes 106.0 ps on the
 global routes and 34.6 ps in the estimate after the tree.
 
+Detailed route
+--------------
+
+Detailed routing of ``full-2`` finished clean in 1 h 44 min at 10 threads
+(peak 36.8 GB), with the global route's 0 overflow behind it::
+
+    [INFO DRT-0199]   Number of violations = 44740.
+    [INFO DRT-0199]   Number of violations = 9293.
+    [INFO DRT-0199]   Number of violations = 620.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1047897 um.
+    Total number of vias = 1355168.
+    [INFO ANT-0002] Found 0 net violations.
+
+.. image:: layout_routed.png
+
+The congestion picture of the routed DEF (``make pictures``, 5 um bins)
+peaks at 65.8% on the horizontal layers, in the rows above and below the
+macros, and 50.1% on the vertical ones; no bin is above 80%.
+
+.. image:: congestion.png
+
+Stage eco has not run on it. To reach a whole ``signoff`` run in the time
+left, fill, DEF and GDS were made from the routed database directly
+(build folder ``full2x``, the route database standing in for eco's), and
+``signoff run`` ran on them with ``--record``.
+
+@SIGNOFF@
+
 Not run
 -------
 
-Detailed routing of ``full-2`` started from the groute database and had
-not finished when this record was written, so stage eco, fill, the GDS,
-the hand-off views, the power and drop analysis, the own checks on the
-final database and the whole ``signoff`` run have not run. The logic
-checks above ran on CI's stitched netlist, not on the final one.
+Stage eco, the hand-off views and the own checks on the final database.
+The logic checks above the layout ran first on CI's stitched netlist.
 
 Next
 ----

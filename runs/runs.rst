@@ -148,7 +148,7 @@ figure.
    * - full-2
      - ``full-1`` again from the tree, hold left to stage eco, fill with
        decap (commit ``2b09b54``)
-     - global route and repair; detailed route running
+     - detailed route, 0 violations; fill and GDS without eco
      - -103.8 after repair (estimate)
      - -4,067
      - -130.0

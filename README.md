@@ -9,21 +9,22 @@ reconstructed samples for neighbor reads and the loop filter. It is one flat
 block in ASAP7 with ten `fakeram_256x128` macros, to be closed at
 933 MHz (1,072 ps).
 
-![layout](runs/layout.png)
+![layout](runs/layout_routed.png)
 
-The placed block after the clock tree (run `flow-wide`): the three
-coefficient pairs with 10 um channels, and the two sample pairs with their
-wide channels.
+The routed block (run `full-2`): the three coefficient pairs with 10 um
+channels, and the two sample pairs with their wide channels.
 
 ## Status
 
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
 The flow has run from an empty build folder through placement, the clock
-tree, a global route without overflow and repair on it (run `full-2`,
-flow of commit `2b09b54`). The block is not routed and not signed off: no
-run has finished detailed routing, so there is no GDS, SPEF or hand-off
-view, and `make signoff` has not run to the end. The record "Full pass to
+tree, a global route without overflow, repair on it and a detailed route
+with no violation (run `full-2`, flow of commit `2b09b54`, 1,047,897 um of
+wire). Stage eco has not run on it; fill and the GDS were made from the
+routed database directly for a first whole `signoff` run. The block is not
+signed off, the hand-off views have not been written, and `make signoff`
+has not run to the end. The record "Full pass to
 GDS" under `runs/` gives the figures and what did not run. The logic
 checks of `signoff` (size, structure, equivalence, RTL proof, crossings
 and gate simulation) pass on CI's stitched netlist, run `logic-early`,
@@ -78,7 +79,8 @@ failing test.
 | utilization at RTL freeze | 50% | 50% at the floorplan; 54.3% after CI's placement without timing | CI | met at floorplan |
 | density outside channels | <= 60%, 10 um bins <= 85% | one bin at 98% over the coefficient pairs, where the parser's coefficient pins bunch; the check measures bins, not the 60% average | CI | open |
 | outline | strip of about 5:1 | 4.26:1 | flow-wide | deviation |
-| signal layers | M1 to M7 | set in the flow; not routed | - | open |
+| signal layers | M1 to M7 | routed on M2 to M7, none on M8 or M9 (detailed route, 0 violations) | full-2 | met |
+| routing congestion | no overflow | 0 overflow at global route; routed DEF peaks at 65.8% (horizontal) and 50.1% (vertical) in 5 um bins | full-2 | met |
 | SLVT share | <= 28% of cells | 0.0% (43 of 112,209 cells) in CI's placement | CI | open until routed |
 | static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
