@@ -205,7 +205,14 @@ database. Against ``full-2`` after the tree and repair:
      - 2,942
      - 371.9 to 383.7
 
-Its global route had not finished when this record was written.
+Its global route did not converge: after all fifty extra rounds 6
+overflow were left (M2 1, M4 2, M6 3, total usage 33.63% against
+33.21%), and the stage stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+So the clones are not yet judged on the global routes. The overflow is
+small, and where it lies has not been read yet.
 
 Repair on the global routes
 ---------------------------
@@ -265,7 +272,64 @@ left, fill, DEF and GDS were made from the routed database directly
 (build folder ``full2x``, the route database standing in for eco's), and
 ``signoff run`` ran on them with ``--record``.
 
-@SIGNOFF@
+Sign-off
+--------
+
+``signoff run`` on the routed database of ``full-2`` (fill and GDS made
+directly, no eco) passed lock, design, bench, coverage, mutants, gatesim
+(18 of 18 on the final netlist), size, structure, equiv, crossings,
+placement, macros, grid, routing, power, ir, drc (95 of 473 windows), lvs
+(metal traced to the cells' pins), corners, sdc, constrained, exceptions and
+goals, 25 in all, and ended in SIGNOFF FAIL. Three checks failed::
+
+    fail setup/func/SS: -0.081876 ns (at least 0), scoreboard.left_bits[0][59]$_SDFF_PN0_/QN to scoreboard.tree[0].parity[1].row[6].gate.gate/ENA; 191 of 36740 endpoints miss, by 4.974 ns in all
+    fail hold/func/FF: -0.10693 ns (at least 0), coef_buf.output_entries[88]$_DFFE_PP_/QN to scoreboard.busy_row[272]$_DFF_P_/SI; 1242 of 36740 endpoints miss, by 19.03 ns in all
+    fail output_hold/func/FF: -0.004379 ns (at least 0), sample_buf.nbr_rsp_data[15]$_DFF_P_/QN to pr_nbr_rsp_data[15]; 61 of 564 endpoints miss, by 0.1038 ns in all
+    fail slew/func/SS: 319 pins over; worst _131012_/A 0.5212 ns (at most 0.32), hold19115/Y 0.5178 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.086213 ns (at most 0.0536), tx_coef_data[58]$_DFFE_PP_/CLK at 0.5102, mean 0.424; 382 of 1201 port registers over
+    fail slew/func/TT: 291.81 ps (at most 60), scoreboard.busy_row[272]$_DFF_P_/CLK; 114 of 17583 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst
+     - endpoints or pins
+   * - setup, func, SS
+     - -81.9 ps
+     - 191 (TNS -4.97 ns)
+   * - hold, func and shift, SS
+     - -63.8 ps
+     - 202
+   * - hold, func and shift, TT
+     - -88.5 ps
+     - 482
+   * - hold, func and shift, FF
+     - -106.9 ps
+     - 1,242
+   * - output hold, FF
+     - -4.4 ps
+     - 61 of 564 outputs
+   * - slew over 320 ps, SS / TT / FF
+     - 521.2 / 458.3 / 464.5 ps
+     - 319 / 148 / 161 pins
+   * - port-register spread, SS / TT / FF (53.6 ps)
+     - 86.2 / 82.6 / 79.3 ps
+     - 382 / 207 / 18 of 1,201
+   * - clock slew at TT (60 ps)
+     - 291.8 ps
+     - 114 of 17,583 pins
+
+The worst setup and hold paths are the ones that the global routes showed:
+gated scoreboard registers against the enables of other gates, and free
+registers into late gated ones. Extraction puts setup 22 ps better than the
+global-route estimate (-103.8 ps). Hold is what stage eco is for, and it
+did not run.
+
+The figures of this run are recorded in ``runs/signoff.csv``
+(``--record``): power 87.6 mW, cell area 15,718 um2, die 43,869 um2,
+1,047,900 um of wire. Each failed item stands in ``signoff/pending`` with
+its figure.
 
 Not run
 -------

@@ -178,11 +178,11 @@ figure.
    * - clone-1
      - the tree stage with gate clones on the database of ``full-2``
        (commit ``7500713``)
-     - clock tree and repair; global route running
+     - clock tree and repair; global route stopped at 6 overflow
      - +0.21
      - 0
      - -0.56
-     - \-
+     - 6
      - \-
      - \-
 

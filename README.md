@@ -22,9 +22,11 @@ The flow has run from an empty build folder through placement, the clock
 tree, a global route without overflow, repair on it and a detailed route
 with no violation (run `full-2`, flow of commit `2b09b54`, 1,047,897 um of
 wire). Stage eco has not run on it; fill and the GDS were made from the
-routed database directly for a first whole `signoff` run. The block is not
-signed off, the hand-off views have not been written, and `make signoff`
-has not run to the end. The record "Full pass to
+routed database directly for a first whole `signoff` run, which ends in
+SIGNOFF FAIL: 25 checks pass (logic, gate simulation, DRC, LVS, routing,
+power, IR drop among them), and slack, clocks and electrical fail. The
+hand-off views have not been written, and `make signoff` has not run to
+the end. The whole run's figures are in `runs/signoff.csv`. The record "Full pass to
 GDS" under `runs/` gives the figures and what did not run. The logic
 checks of `signoff` (size, structure, equivalence, RTL proof, crossings
 and gate simulation) pass on CI's stitched netlist, run `logic-early`,
@@ -39,8 +41,9 @@ hold at global route is -130.0 ps. The estimate after the tree did not show
 that slew. The flow now clones each gate whose registers lie in groups far
 apart (47 clones), which in the estimate after the tree takes the worst
 clock slew from 121.7 ps to 66.0 ps and, before repair, the latest
-register from 526.6 ps to 491.2 ps (run `tree-clone`). This tree has not been routed yet, and
-`full-2` ran without it.
+register from 526.6 ps to 491.2 ps (run `tree-clone`). Its global route (run `clone-1`) stopped
+with 6 overflow after fifty rounds, so it is not judged yet, and `full-2`
+ran without it.
 
 Figures name their run in the run table under `runs/`. Bench, coverage and
 mutant figures are from commit `30efe32` (CI); `full-1` and `full-2` are
@@ -66,8 +69,8 @@ failing test.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps (TNS -4,067 ps) after repair on the global routes (estimates, not extracted) | full-2 | open |
-| hold at FF and SS | >= 0 | -0.19 ps after the tree; -130.0 ps on the global routes, at a gated scoreboard branch (estimates) | full-2 | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps after repair on the global routes (estimate); -81.9 ps, 191 endpoints, TNS -4.97 ns at sign-off on the routed block without eco | full-2 | open |
+| hold at FF and SS | >= 0 | -106.9 ps at FF (1,242 endpoints), -63.8 ps at SS, in both modes, at sign-off without eco; output hold -4.4 ps at FF | full-2 | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
 | scan shift | 10 ns | shift simulation passes through all 4 chains (5,816, 5,815, 5,816 and 136 flops) of CI's stitched netlist | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
@@ -82,14 +85,16 @@ failing test.
 | signal layers | M1 to M7 | routed on M2 to M7, none on M8 or M9 (detailed route, 0 violations) | full-2 | met |
 | routing congestion | no overflow | 0 overflow at global route; routed DEF peaks at 65.8% (horizontal) and 50.1% (vertical) in 5 um bins | full-2 | met |
 | SLVT share | <= 28% of cells | 0.0% (43 of 112,209 cells) in CI's placement | CI | open until routed |
-| static IR drop | <= 3% a rail, 3 mW a macro | not run | - | open |
+| static IR drop | <= 3% a rail, 3 mW a macro | sign-off `ir` passes (feeds on the M9 pins) | full-2 | met |
+| DRC, LVS, routing | clean | sign-off `drc` (95 of 473 windows), `lvs` and `routing` pass | full-2 | met |
+| slew | <= 320 ps (Liberty) | 319 pins over at SS, worst 521.2 ps | full-2 | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
 | clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate) | full-2 | met before routing |
-| port registers | within 5% (53.6 ps) of the mean | 46.1 ps on the tree before repair (own clock report); gated registers still trail free ones | tree-wide | met before routing |
-| clock slew | <= 60 ps at TT | 364 ps at FF on one gated branch of the global routes (estimate); 66.0 ps worst in the estimate after the tree with gate clones | full-2, tree-clone | open |
+| port registers | within 5% (53.6 ps) of the mean | 86.2 ps at SS at sign-off, 382 of 1,201 port registers over | full-2 | open |
+| clock slew | <= 60 ps at TT | 291.8 ps at sign-off, 114 of 17,583 clock pins over; 66.0 ps worst in the estimate after the tree with gate clones | full-2, tree-clone | open |
 | global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire | full-1, full-2 | met |
-| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on CI's stitched netlist in place of the final one | logic-early | open until the final netlist |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run yet | CI | open |
+| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist | full-2 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed block without eco: 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`) | full-2 | open |
 
 ## Deviations
 
