@@ -354,6 +354,52 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # them for each 22 ps, rounded to the nearest.
 source [file dirname [info script]]/port_registers.tcl
 set port_registers [port_registers]
+
+# A port register behind a clock gate can come late of the mean instead:
+# on run trunk-1's tree, with every register on a port path counted, one
+# came 60.5 ps late in the estimate after the tree (a probe that moved it up
+# two levels left 22.5 ps, run late-probe). A register more than 25 ps late
+# has its clock pin moved up its own branch, to the net ahead of its leaf
+# buffer, a level at a time, at most three times, and never past the gate
+# or onto the trunk and taps. The register stays on the same clock and gate.
+proc late_port_pins {limit} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set times [lmap corners [dict values $latencies] {dict get $corners slow}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set late {}
+  dict for {pin corners} $latencies {
+    if {[dict exists $::port_registers [string map {\\ {}} [sta::get_full_name [$pin instance]]]]
+        && [dict get $corners slow] - $mean > $limit} {
+      lappend late $pin
+    }
+  }
+  return $late
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  foreach pin [late_port_pins 25e-12] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [[$iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    set buffer [$leaf getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]
+        || [regexp {^clock_(root|trunk|tap)} [$buffer getName]]} {
+      continue
+    }
+    set upper [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    incr moved
+  }
+  puts "cts: $moved late port registers moved up a level"
+  estimate_parasitics -placement
+  if {!$moved} {
+    break
+  }
+}
+
 proc early_port_groups {} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set times [lmap corners [dict values $latencies] {dict get $corners slow}]

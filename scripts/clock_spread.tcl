@@ -12,10 +12,13 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# REGISTERS AT THE PORTS
+# REGISTERS ON PORT PATHS
 source [file dirname [info script]]/../flow/port_registers.tcl
 set port_registers [port_registers]
-puts "clock_spread: [dict size $port_registers] port registers"
+puts "clock_spread: [dict size $port_registers] registers on port paths"
+if {![dict size $port_registers]} {
+  error "clock_spread: no register on a port path"
+}
 
 # ARRIVALS
 # The latencies are those that the SDC's port budgets count from, at the
@@ -41,8 +44,10 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     $clock $count $low $high $mean [expr {$high - $low}]]
   if {[llength $port_times]} {
     set far [tcl::mathfunc::max {*}[lmap time $port_times {expr {abs($time - $mean)}}]]
-    puts $report [format "%-8s %6d port registers, farthest %5.1f ps from the mean" \
-      $clock [llength $port_times] $far]
+    set early [expr {$mean - [tcl::mathfunc::min {*}$port_times]}]
+    set late [expr {[tcl::mathfunc::max {*}$port_times] - $mean}]
+    puts $report [format "%-8s %6d registers on port paths, %5.1f ps early to %5.1f ps late of the mean, farthest %5.1f ps" \
+      $clock [llength $port_times] $early $late $far]
     # Sign-off allows 5% of the period or 30 ps, whichever is larger.
     set period [get_property [get_clocks $clock] period]
     set window [expr {max(0.05 * $period, 30.0)}]
