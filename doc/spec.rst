@@ -593,10 +593,14 @@ and the clock slew at those registers would exceed 100 ps (run record
 "Full pass to GDS"). The SRAM clock pins are taken off the net
 before the tree is built and hung on the register tree after it, so they
 are not put on a tree of their own. ``clk_axi`` has a small tree at the
-west end, padded to the same latency. Every port register must lie within
-54 ps of the mean arrival. About half the registers sit behind a gate and
-come later than the free ones, which pulls the mean late of the free
-registers, and the port registers are nearly all free; so each leaf net's
-port registers that come early of the mean get a delay buffer ahead of them
-for each 22 ps. The project's clock report prints the spread and
-fails outside that window.
+west end, padded to the same latency. Every port register (a register on
+a path from or to a data port, at any depth of logic: 1,201 of ``clk`` and
+101 of ``clk_axi``) must lie within 54 ps of the mean arrival. About half
+the registers sit behind a gate and come later than the free ones, which
+pulls the mean late of the free registers, and the port registers are
+nearly all free; so each leaf net's port registers that come early of the
+mean get a delay buffer ahead of them for each 22 ps. The few port
+registers behind a gate can come late instead: one that is more than 25 ps
+late has its clock pin moved up its own gated branch, one buffer level at
+a time, to at most three levels. The project's clock report prints the
+spread and fails outside that window.

@@ -1,6 +1,12 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/route/vps.odb
+# One round of stage eco, in a session of its own: the routed database
+# ECO_DB_IN is extracted and timed, and, with ECO_REPAIR = 1 and a miss,
+# repaired, rerouted and written to ECO_DB_OUT. ECO_TAG names the round's
+# reports and its log. ECO_STATUS gets "met" when nothing misses.
+set db_in $::env(ECO_DB_IN)
+set tag $::env(ECO_TAG)
+read_db $db_in
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -19,12 +25,14 @@ file mkdir $out
 # until it is routed and extracted again; in run eco-1 that took setup from
 # +0.31 to -277.2 ps after rerouting. Setting an estimate from the global
 # routes or the placement before reading the SPEF stops the tool with
-# EST-0104 (run eco-2 and a probe).
-exec env DB=$build/route/vps.odb SPEF=$out/routed.spef \
+# EST-0104 (run eco-2 and a probe). So the stage runs in rounds, each on the
+# extraction of the last one's routes, and the hold cells are kept short of
+# wire (see REPAIR).
+exec env DB=$db_in SPEF=$out/$tag.spef \
   openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $out/routed.spef
-read_spef -corner fast $out/routed.spef
+read_spef -corner slow $out/$tag.spef
+read_spef -corner fast $out/$tag.spef
 
 # Hold is judged with scan_en free, which times the shift paths and the
 # functional ones together. Held at 1, scan_en opens every clock gate
@@ -52,14 +60,35 @@ proc routed_slack {} {
     $setup $hold $slew $cap]
   return [list $setup $hold [expr {$slew + $cap}]]
 }
+# Clock slew at the typical corner (see CLOCK SLEW below).
+set clock_slew_limit [setting CLOCK_SLEW_LIMIT 55]
+set clock_slew_list $out/clock_slew_$tag.txt
+set typical [lmap lib [setting LIB_SLOW [kit_libraries SS]] {string map {_SS_ _TT_} $lib}]
+exec env DB=$db_in SPEF=$out/$tag.spef CLOCK_SLEW_NETS=$clock_slew_list LIB_SLOW=$typical \
+  CLOCK_SLEW_LIMIT=$clock_slew_limit \
+  openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) \
+  [file dirname [info script]]/clock_slew.tcl >@ stdout 2>@ stderr
+set stream [open $clock_slew_list]
+set clock_slew_nets [lsearch -all -inline -not [split [string trim [read $stream]] "\n"] {}]
+close $stream
+puts "eco: $tag has [llength $clock_slew_nets] clock nets with pins over $clock_slew_limit ps at the typical corner"
+
 lassign [routed_slack] setup hold electrical
 report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_before.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_before.rpt
-
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  puts "eco: no repair needed"
-  save_stage eco
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_$tag.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_$tag.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_$tag.rpt
+set status [open $::env(ECO_STATUS) w]
+set clock_work [expr {$::env(ECO_CLOCK_SLEW) && [llength $clock_slew_nets]}]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$clock_work} {
+  puts "eco: $tag meets setup, hold, slew and load limits"
+  puts $status met
+  close $status
+  exit
+}
+puts $status missed
+close $status
+if {!$::env(ECO_REPAIR)} {
   exit
 }
 
@@ -111,12 +140,189 @@ routed_slack
 # hold repair keeps the setup slack that it finds.
 repair_timing -setup -setup_margin 0.0
 routed_slack
+# Hold repair puts each delay cell halfway between the driver and the
+# load, and times the cell's new nets without wire. In eco-1 such cells drove
+# up to half of a long routed net, and one took 380 ps at SS after
+# rerouting. Here each new hold cell is moved beside the loads that it
+# drives, so that it drives a short net, and the driver keeps the long wire
+# that it was already sized for. Setup also keeps a margin against hold
+# cells for the wire that repair does not see on the driver's new net.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 scan_en_free
-repair_timing -hold -hold_margin 0.005 -max_buffer_percent 100
+repair_timing -hold -hold_margin 0.005 -setup_margin [setting ECO_HOLD_SETUP_MARGIN 20] \
+  -max_buffer_percent 100
 functional
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 routed_slack
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && [string match hold* [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+# A chain of hold cells on one connection settles in as many passes.
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $hold_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [box_centre [[$load getInst] getBBox]] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      foreach port [$net getBTerms] {
+        lassign [box_centre [$port getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "eco: [llength $hold_cells] hold cells moved beside their loads"
+
+# CLOCK SLEW
+# signoff holds clock pins to 60 ps at the typical corner. A leaf or gated
+# net whose clock pins lie far apart takes its slew from the wire, so a
+# stronger driver gains little (on trunk-1's global routes, upsizing the
+# drivers took 82 pins over 60 ps to 79). Instead, the driver of such a net
+# is cloned: each clone takes the driver's inputs and a group of the net's
+# clock pins, and stands at their middle. Every group keeps the same depth
+# of tree. On full-2's routed block after eco-1, 126 clock pins on 18 nets
+# were over 60 ps at the typical corner (worst 291.7 ps, as at sign-off),
+# on nets of 5 to 16 pins over 30 to 105 um. A net is left alone where its slew comes from its driver's input
+# (the net above is then cloned). The check runs in a session with the
+# typical libraries (flow/clock_slew.tcl), and only in the rounds named by
+# ECO_CLOCK_SLEW, since the timing of the new clock nets is repaired in the
+# next round.
+proc group_x {group} {
+  expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}
+}
+if {$::env(ECO_CLOCK_SLEW)} {
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach line $clock_slew_nets {
+    lassign $line name worst driver_slew input_slew
+    if {$input_slew > $clock_slew_limit && $worst - $driver_slew < 10} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    if {![regexp {^(BUF|ICG)} [$master getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set terms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+        lappend terms $iterm
+      }
+    }
+    if {[llength $terms] < 2} {
+      continue
+    }
+    # The pins are ordered along the longer side of their box.
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks {}
+    foreach x $xs y $ys iterm $terms {
+      lappend sinks [list [expr {$axis ? $y : $x}] $iterm]
+    }
+    # The sinks, in order along that side, are cut at the widest gaps into
+    # as many groups as 25 um of span and eight pins a group call for; the
+    # group nearest the driver stays on it, and each other group gets a
+    # clone of its own.
+    set sinks [lsort -integer -index 0 $sinks]
+    set count [llength $sinks]
+    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / 1000.0}]
+    set groups [expr {max(2, int(ceil($span / 25.0)), int(ceil($count / 8.0)))}]
+    set groups [expr {min($groups, $count)}]
+    set gaps {}
+    for {set i 1} {$i < $count} {incr i} {
+      lappend gaps [list [expr {[lindex $sinks $i 0] - [lindex $sinks $i-1 0]}] $i]
+    }
+    set cuts [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 $groups-2] {lindex $gap 1}]]
+    set parts {}
+    set first 0
+    foreach cut [concat $cuts $count] {
+      lappend parts [lrange $sinks $first $cut-1]
+      set first $cut
+    }
+    set driver_x [lindex [box_centre [$driver getBBox]] $axis]
+    set near 0
+    set near_distance Inf
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      set distance [expr {abs([group_x [lindex $parts $i]] - $driver_x)}]
+      if {$distance < $near_distance} {
+        set near $i
+        set near_distance $distance
+      }
+    }
+    set moved 0
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      if {$i == $near} {
+        continue
+      }
+      set far [lindex $parts $i]
+      set clone [odb::dbInst_create $block $master clock_split_${tag}_$cloned]
+      set clone_net [odb::dbNet_create $block clock_split_net_${tag}_$cloned]
+      $clone_net setSigType CLOCK
+      foreach iterm [$driver getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm $mterm] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          [$clone findITerm $mterm] connect $clone_net
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $far {
+        set iterm [lindex $sink 1]
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {$sum_x / [llength $far] - [$master getWidth] / 2}] \
+        [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+      $clone setPlacementStatus PLACED
+      incr moved [llength $far]
+      incr cloned
+    }
+    puts [format "eco: %s (%.1f ps at the typical corner, %d clock pins over %.1f um) split in %d, %d pins moved" \
+      $name $worst $count $span [llength $parts] $moved]
+  }
+  puts "eco: $cloned clock drivers cloned"
+}
 
 # Cells that repair left alone are locked while the new and resized ones
 # are legalized, so that only those move.
@@ -179,10 +385,10 @@ proc access_failures {log} {
   }
   return [lsort -unique $pins]
 }
-set log [setting ECO_LOG $out/log.txt]
+set log $::env(ECO_LOG)
 set destroyed {}
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $out/violations.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $out/violations_$tag.rpt -verbose 1} message]} {
     break
   }
   set nets {}
@@ -209,17 +415,4 @@ for {set round 1} {1} {incr round} {
   }
 }
 check_antennas
-
-save_stage eco
-
-# SLACK AFTER THE ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco.spef
-read_spef -corner slow $out/eco.spef
-read_spef -corner fast $out/eco.spef
-routed_slack
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_after.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_after.rpt
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
+write_db $::env(ECO_DB_OUT)

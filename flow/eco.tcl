@@ -1,0 +1,48 @@
+source [file dirname [info script]]/common.tcl
+
+# STAGE ECO
+# The routed block is timed on extracted parasitics and, where it misses,
+# repaired and rerouted, in rounds. Each round runs in a session of its own
+# (flow/eco_round.tcl) on the database that the last one wrote, because the
+# nets that a round changes are timed without wire until they are routed
+# and extracted again. The first round also splits clock nets whose slew at
+# the typical corner is over the limit, and the next one repairs the timing
+# that this moves. A last session only times the result and writes the
+# reports *_after.rpt. ECO_ROUNDS sets the number of repair rounds.
+set flow_dir [file dirname [info script]]
+set out $build/eco
+file mkdir $out
+set rounds [setting ECO_ROUNDS 2]
+
+proc run_round {tag db_in db_out repair clock_slew} {
+  set status $::out/$tag.status
+  file delete $status
+  set log $::out/$tag.log
+  exec env ECO_TAG=$tag ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_REPAIR=$repair \
+    ECO_CLOCK_SLEW=$clock_slew \
+    ECO_STATUS=$status ECO_LOG=$log \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $log \
+    $::flow_dir/eco_round.tcl >@ stdout 2>@ stderr
+  set stream [open $status]
+  set result [string trim [read $stream]]
+  close $stream
+  return $result
+}
+
+set db $build/route/vps.odb
+for {set round 1} {$round <= $rounds} {incr round} {
+  set result [run_round round$round $db $out/round$round.odb 1 [expr {$round == 1}]]
+  puts "eco: round $round: $result"
+  if {$result eq "met"} {
+    break
+  }
+  set db $out/round$round.odb
+}
+if {$result ne "met"} {
+  puts "eco: after $rounds rounds: [run_round after $db {} 0 0]"
+}
+
+read_db $db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+save_stage eco
