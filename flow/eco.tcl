@@ -2,13 +2,14 @@ source [file dirname [info script]]/common.tcl
 
 # STAGE ECO
 # The routed block is timed on extracted parasitics and, where it misses,
-# repaired and rerouted, in rounds. Each round runs in a session of its own
-# (flow/eco_round.tcl) on the database that the last one wrote, because the
-# nets that a round changes are timed without wire until they are routed
-# and extracted again. The first round also splits clock nets whose slew at
-# the typical corner is over the limit, and the next one repairs the timing
-# that this moves. A last session only times the result and writes the
-# reports *_after.rpt. ECO_ROUNDS sets the number of repair rounds.
+# repaired and rerouted, in rounds. Each round runs in sessions of its own
+# (flow/eco_round.tcl, then flow/eco_route.tcl for the router) on the
+# database that the last one wrote, because the nets that a round changes
+# are timed without wire until they are routed and extracted again. The
+# first round also splits clock nets whose slew at the typical corner is
+# over the limit, and the next one repairs the timing that this moves. A
+# last session only times the result and writes the reports *_after.rpt.
+# ECO_ROUNDS sets the number of repair rounds.
 set flow_dir [file dirname [info script]]
 set out $build/eco
 file mkdir $out
@@ -29,13 +30,33 @@ proc run_round {tag db_in db_out repair clock_slew} {
   return $result
 }
 
+# The router's sessions retry after DRT-1231 at most eight times a round.
+proc run_route {tag db_in db_out} {
+  for {set try 1} {$try <= 8} {incr try} {
+    set status $::out/${tag}_route$try.status
+    set log $::out/${tag}_route$try.log
+    exec env ECO_TAG=$tag ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_STATUS=$status ECO_LOG=$log \
+      openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $log \
+      $::flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+    set stream [open $status]
+    set result [string trim [read $stream]]
+    close $stream
+    puts "eco: $tag, route $try: $result"
+    if {$result eq "routed"} {
+      return
+    }
+  }
+  error "eco: $tag not routed after eight tries"
+}
+
 set db $build/route/vps.odb
 for {set round 1} {$round <= $rounds} {incr round} {
-  set result [run_round round$round $db $out/round$round.odb 1 [expr {$round == 1}]]
+  set result [run_round round$round $db $out/round$round.unrouted.odb 1 [expr {$round == 1}]]
   puts "eco: round $round: $result"
   if {$result eq "met"} {
     break
   }
+  run_route round$round $out/round$round.unrouted.odb $out/round$round.odb
   set db $out/round$round.odb
 }
 if {$result ne "met"} {

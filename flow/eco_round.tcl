@@ -2,8 +2,10 @@ source [file dirname [info script]]/common.tcl
 
 # One round of stage eco, in a session of its own: the routed database
 # ECO_DB_IN is extracted and timed, and, with ECO_REPAIR = 1 and a miss,
-# repaired, rerouted and written to ECO_DB_OUT. ECO_TAG names the round's
-# reports and its log. ECO_STATUS gets "met" when nothing misses.
+# repaired and written to ECO_DB_OUT with the changed nets unrouted, for
+# flow/eco_route.tcl. ECO_TAG names the round's reports. ECO_STATUS gets
+# "met" when nothing misses, "missed" when the session only times, and
+# "route" when the database waits for the router.
 set db_in $::env(ECO_DB_IN)
 set tag $::env(ECO_TAG)
 read_db $db_in
@@ -369,50 +371,11 @@ dict for {name pins} $pins_after {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_$tag.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. That net loses its wires too, and the
-# router runs again, at most eight times.
-proc access_failures {log} {
-  set pins {}
-  if {[file exists $log]} {
-    set stream [open $log]
-    foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $stream]] {
-      lappend pins $pin
-    }
-    close $stream
-  }
-  return [lsort -unique $pins]
-}
-set log $::env(ECO_LOG)
-set destroyed {}
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $out/violations_$tag.rpt -verbose 1} message]} {
-    break
-  }
-  set nets {}
-  foreach pin [access_failures $log] {
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[lsearch -exact $destroyed [$net getName]] < 0} {
-      lappend nets $net
-    }
-  }
-  if {$round >= 8 || $nets eq {}} {
-    error "eco: detailed route stopped in round $round: $message"
-  }
-  foreach net $nets {
-    puts "eco: [$net getName] loses its wires after DRT-1231"
-    lappend destroyed [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-check_antennas
+# The database goes to the router's sessions (flow/eco_route.tcl) with the
+# changed nets unrouted and their new global routes as guides.
 write_db $::env(ECO_DB_OUT)
+set status [open $::env(ECO_STATUS) w]
+puts $status route
+close $status
