@@ -31,13 +31,25 @@ proc run_round {tag db_in db_out repair clock_slew} {
 }
 
 # The router's sessions retry after DRT-1231 at most eight times a round.
+# A try that ends its session without a status is followed by a session
+# that frees the nets of the pins that its log names (flow/eco_route.tcl).
 proc run_route {tag db_in db_out} {
   for {set try 1} {$try <= 8} {incr try} {
     set status $::out/${tag}_route$try.status
     set log $::out/${tag}_route$try.log
-    exec env ECO_TAG=$tag ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_STATUS=$status ECO_LOG=$log \
-      openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $log \
-      $::flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+    file delete $status
+    set ended [catch {
+      exec env ECO_TAG=$tag ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_STATUS=$status ECO_LOG=$log \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $log \
+        $::flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+    } message]
+    if {$ended || ![file exists $status]} {
+      puts "eco: $tag, route $try ended without a status ($message); freeing the pins in its log"
+      exec env ECO_TAG=$tag ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_STATUS=$status \
+        ECO_FREE_FROM=$log \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) \
+        -log $::out/${tag}_free$try.log $::flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+    }
     set stream [open $status]
     set result [string trim [read $stream]]
     close $stream

@@ -3,15 +3,20 @@ source [file dirname [info script]]/common.tcl
 # DETAILED ROUTE OF AN ECO ROUND
 # Reads ECO_DB_IN, whose changed nets have global routes but no wires, and
 # routes them. The router can stop on a pin without an access point
-# (DRT-1231) on a net that the repair did not touch. That net then loses its
-# wires too, the database is written back to ECO_DB_IN, and ECO_STATUS gets
-# "retry", for a new session: a second try in the same session ran out of
-# the machine's memory twice (runs eco-3 and eco-4, at 19 GB and 20% of the
-# route). When the route ends, the database goes to ECO_DB_OUT and
-# ECO_STATUS gets "routed".
+# (DRT-1231) on a net that the repair did not touch, and that net then loses
+# its wires too. After DRT-1231 the session can end without a Tcl error or a
+# message: in run eco-5 a try in a fresh session logged one DRT-1231 at the
+# start of the first iteration, went on to 20% (15 GB) and ended at a second
+# one; in eco-3 and eco-4 the second try inside one session ended the same
+# way. So every try has a session of its own. A try that stops with the
+# error frees the nets of the pins that the error and the log name, writes
+# the database back to ECO_DB_IN and sets ECO_STATUS to "retry". When the
+# driver finds a try ended without a status, it runs this script with
+# ECO_FREE_FROM naming that try's log, which frees the nets of every pin
+# that the log names, writes ECO_DB_IN back and routes nothing. When the
+# route ends, the database goes to ECO_DB_OUT and ECO_STATUS gets "routed".
 read_db $::env(ECO_DB_IN)
 set out $build/eco
-set log $::env(ECO_LOG)
 
 proc finish {word} {
   set status [open $::env(ECO_STATUS) w]
@@ -19,11 +24,17 @@ proc finish {word} {
   close $status
 }
 
-if {![catch {detailed_route -output_drc $out/violations_$::env(ECO_TAG).rpt -verbose 1} message]} {
-  check_antennas
-  write_db $::env(ECO_DB_OUT)
-  finish routed
-  exit
+if {[setting ECO_FREE_FROM ""] ne ""} {
+  set log $::env(ECO_FREE_FROM)
+  set message "the try that $log records ended the session"
+} else {
+  set log $::env(ECO_LOG)
+  if {![catch {detailed_route -output_drc $out/violations_$::env(ECO_TAG).rpt -verbose 1} message]} {
+    check_antennas
+    write_db $::env(ECO_DB_OUT)
+    finish routed
+    exit
+  }
 }
 
 set text $message

@@ -244,8 +244,49 @@ figure.
      - 2
      - \-
      - \-
+   * - late-probe
+     - stage cts's step for late port registers, by hand on the tree of
+       ``trunk-1`` (1 thread)
+     - probe after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - eco-3
+     - stage eco of commit ``75a65bc``, one round on the routed database
+       that ``eco-1`` made (4 threads)
+     - ended in the router's second try, without a message
+     - -277.2 extracted; -50.2 after repair (flow)
+     - \-
+     - -13.9 extracted; +0.01 after repair (flow)
+     - \-
+     - \-
+     - \-
+   * - eco-4
+     - stage eco of commit ``75a65bc`` on the routed database of
+       ``full-2`` (4 threads)
+     - ended in the router's second try, without a message
+     - -81.9 extracted; +0.31 after repair (flow)
+     - \-
+     - -106.9 extracted; +0.01 after repair (flow)
+     - \-
+     - \-
+     - \-
+   * - views-1
+     - hand-off views and the own checks on the final database of
+       ``full-2`` (2 threads)
+     - views and own checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: "R13 trial: turned SRAM macros", "Placement of the block",
 "First full pass",
-"First clock tree and global route", "Full pass to GDS" and "Repair on
-the routed block, and the clock trunk".
+"First clock tree and global route", "Full pass to GDS", "Repair on
+the routed block, and the clock trunk" and "Repair in rounds, the port
+registers, and the clean pass".

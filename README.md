@@ -19,42 +19,55 @@ channels, and the two sample pairs with their wide channels.
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
 
-Only one layout has been routed: run `full-2` (flow of commit `2b09b54`),
-from an empty build folder through placement, the clock tree, a global
-route without overflow, repair on it and a detailed route with no
-violation (1,047,897 um of wire). Its fill and GDS were made from the
-routed database directly for a whole `signoff` run, which ends in SIGNOFF
-FAIL: 25 checks pass (logic, gate simulation, DRC, LVS, routing, power, IR
-drop among them), and slack, clocks and electrical fail (figures in
-`runs/signoff.csv`, record "Full pass to GDS"). `make signoff` has not run
-to the end from a clean checkout; the hand-off views have not been
-written.
+`make signoff` has not yet run to the end from a clean checkout. Run
+`full-3` is that pass: it began in an empty build folder at commit
+`3a2495c` and, from the clock tree on, runs the flow of commit `788d46a`
+(the stages before it have the same inputs in both); at this commit it
+@FULL3@. Its stage eco, the hand-off views and the whole `signoff` run
+are still to come, so the sign-off figures below are still those of run
+`full-2` (flow of commit `2b09b54`): a routed block with no violation,
+fill and GDS made from the routed database directly, and a whole `signoff`
+run that ends in SIGNOFF FAIL with 25 checks passing (logic, gate
+simulation, DRC, LVS, routing, power and IR drop among them) and slack,
+clocks and electrical failing (`runs/signoff.csv`, record "Full pass to
+GDS").
 
-Stage eco (repair on extracted parasitics) has run once on the routed
-database of `full-2` (run `eco-1`). Its first timing equals `signoff`'s to
-the picosecond (setup -81.88 ps at SS, hold -106.93 ps at FF). Repair
-reached +0.31 ps of setup and +0.01 ps of hold in the flow's view and the
-router finished the 2,925 changed nets without violation, but extracted
-again the block read -277.2 ps of setup: the delay cells of hold repair had
-been timed with no wire on their new nets. Setting an estimate behind the
-extracted parasitics stops the tool (EST-0104, run `eco-2`), so one pass of
-stage eco does not close this block; a second extraction and repair after
-rerouting is the next step (record "Repair on the routed block, and the
-clock trunk").
+Port registers. `signoff` holds every register on a path from or to a data
+port, at any depth of logic; the flow and the own clock report counted only
+those within four cells of a port (1,005 of them on `trunk-1`'s tree). Both
+now search at any depth and find 1,201 registers of `clk`, as `signoff`
+does, and on `full-2`'s final database the own report gives the same 86.2 ps
+as `signoff`. Stage cts pads the early ones, as before, and moves a port
+register that is more than 25 ps late up its own gated branch. After the
+tree of `full-3` (placement estimate), the port registers of `clk` lie from
+12.1 ps early to 25.8 ps late of the mean, inside the 53.6 ps window
+(record "Repair in rounds, the port registers, and the clean pass").
 
-The clock tree is the other open item. On the global routes of the tree
-with gate clones (run `clone-2`), whole taps came up to 150 ps late or
-110 ps early, because the router bent the trunk's first left arm (100 ps of
-wire delay against 19 ps on the right). With a repeater on each long arm
-and the trunk drawn at twice the width and spacing (run `trunk-1`), the
-global route ends without overflow and the port registers of clk lie from
-19.4 ps early to 30.4 ps late of the mean on the global routes (a probe
-at the slow corner, outside the flow), inside the 53.6 ps window. Clock slew is still over the 60 ps limit on the global
-routes (171 pins, worst 203.4 ps): some leaf nets of the tree gather clock
-gates or gated registers over 44 to 109 um. Splitting the wide leaf nets
-with buffers (run `leaf-1`) took that to 134 pins and 165.3 ps but pushed
-port registers up to 70.4 ps late, and was not kept. No tree with these
-changes has been detail-routed yet.
+Stage eco. Its first timing on extracted parasitics equals `signoff`'s
+(run `eco-1`), but one pass did not close the block: the cells that repair
+adds are timed without wire until they are routed and extracted again, and
+hold repair puts its delay cells halfway along a long net (one took 380 ps
+after rerouting in `eco-1`). The stage now repairs in rounds, each in
+sessions of its own on the extraction of the last round's routes, moves
+each hold cell beside its loads, and keeps 20 ps of setup margin when it
+adds hold cells. Its first round also clones the driver of each clock net
+whose clock pins exceed 55 ps at the typical corner, timed in a session
+with the typical libraries, one clone for each group of pins; on
+`full-2`'s routed layout that check finds the worst clock pin at
+291.8 ps, as `signoff` did (run `eco-4`). @ECO@
+
+Clock slew on the global routes of the newer trees is still over the 60 ps
+limit (run `trunk-1`: 171 pins at SS, worst 203.4 ps, on leaf nets that
+gather clock gates or gated registers over 44 to 109 um); stage eco's
+clock-net clones are the repair that the flow now carries for it, and it
+has not yet run on a routed layout of these trees.
+
+The hand-off views (abstract, netlist, parasitics, SDC and one timing view
+a corner, each corner in a session of its own) and the own checks that
+`make signoff` runs after `signoff` were run for the first time, on
+`full-2`'s final database (run `views-1`): placement, floorplan and scan,
+the scan shift on the final netlist and the reset simulation pass; the
+clock report fails at 86.2 ps, as `signoff` does.
 
 Figures name their run in the run table under `runs/`. Bench, coverage and
 mutant figures are from commit `30efe32` (CI); `full-1` and `full-2` are
@@ -62,8 +75,10 @@ from the flows of commits `97763c8` and `2b09b54`, `logic-early` from
 commit `30efe32`, `clone-2` from commit `b848473`, `tree-port` from
 commit `e6672ff`, `trunk-1` from commit `5ba0437`, `eco-1` from the stage
 eco of commit `170474b` and `eco-2` from that of commit `6b5bfba` (both on
-the routed database of `full-2`), and the older runs from the commits that
-the run table gives.
+the routed database of `full-2`), `late-probe` from commit `788d46a`'s
+step run by hand, `eco-3` and `eco-4` from the stage eco of commit
+`75a65bc`, `eco-5` from that of commit `e07f439`, `views-1` from commit
+`75a65bc`, and the older runs from the commits that the run table gives.
 
 ### RTL freeze
 
@@ -112,18 +127,17 @@ failing test.
 
 ### Known weaknesses
 
-- The own clock report finds port registers by walking at most four cells
-  in from each data port. Hold buffers on an input path push a register
-  out of that reach: it found 970 port registers on the tree of `clone-1`
-  and 921 once the port-register buffers and hold repair were in, while
-  `signoff` counts 1,201. `signoff`'s port-register check is the one that
-  decides.
 - Stage eco reroutes a changed net after destroying its wires, and the
   detailed router can then stop on a flop's scan-enable pin with no access
-  point (DRT-1231), on a net that repair did not change. The stage takes
-  that net's wires off too and routes again, at most eight times; each
-  round redoes pin access (10 to 25 minutes a round at 10 threads in
-  `eco-1`).
+  point (DRT-1231), on a net that repair did not change; the same pin of
+  `scoreboard.busy_row[2439]` failed in `eco-1`, `eco-3`, `eco-4` and
+  `eco-5`. After the error the router's session can end without a Tcl
+  error or a message, so each try has a session of its own, and the pins
+  that a try's log names lose their nets' wires before the next one, at
+  most eight tries a round; each try redoes pin access (10 to 25 minutes
+  at 10 threads). The cause of the missing access point was not found.
+- A full detailed route of this block peaked at 36.8 GB (`full-2`), so the
+  flow's runs do not route side by side on the 47 GB machine.
 - The flow's figures between the tree and detailed routing are estimates.
   On this block the global-route estimate of the clock differs from the
   placement estimate by up to 150 ps at a tap, so the tree is judged on
