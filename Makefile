@@ -60,7 +60,7 @@ export CELL_MODELS = $(BUILD_DIR)/cell_models
 # because CI and every new checkout lay the files anew. The stamp is
 # rewritten only when its digest changes, and the previous stage's stamp is
 # one of the inputs, so a change runs on down the flow.
-extra_inputs_eco = flow/extract.tcl flow/eco_round.tcl flow/eco_route.tcl flow/clock_slew.tcl
+extra_inputs_eco = flow/extract.tcl flow/eco_round.tcl flow/eco_route.tcl flow/clock_slew.tcl flow/port_registers.tcl
 extra_inputs_cts = flow/port_registers.tcl
 COMMON_INPUTS = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/common.tcl)
 inputs_synth = flow/synth.tcl flow/config.mk $(RTL_FILES)

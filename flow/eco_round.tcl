@@ -9,9 +9,6 @@ source [file dirname [info script]]/common.tcl
 set db_in $::env(ECO_DB_IN)
 set tag $::env(ECO_TAG)
 read_db $db_in
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $dont_use
 set out $build/eco
@@ -35,6 +32,14 @@ exec env DB=$db_in SPEF=$out/$tag.spef \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $out/$tag.spef
 read_spef -corner fast $out/$tag.spef
+# The SDC is read once the parasitics are in, so that its port budgets count
+# from the mean arrival on the extracted clock; read before them, it would
+# take the register nearest the mean of a clock without wire. signoff also
+# reads its SDC after the parasitics, with one corner a session, so its
+# reference register can differ from the one chosen here for both corners.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Hold is judged with scan_en free, which times the shift paths and the
 # functional ones together. Held at 1, scan_en opens every clock gate
@@ -80,8 +85,56 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_$tag.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_$tag.rpt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_$tag.rpt
+
+# PORT REGISTERS ON THE EXTRACTED CLOCK
+# signoff holds each port register of clk within 53.6 ps of the mean
+# arrival at every corner. Stage cts set them by the placement estimate;
+# on full-3's global routes 12 output registers of tap 2 came 66 ps late. In
+# the rounds that do clock work, the port registers are judged here on the
+# extracted clock, before repair, and changed after it (see CLOCK SLEW): a
+# register more than 40 ps late at either corner has its clock pin moved up
+# a level of its branch, as stage cts does, and the registers of one leaf
+# net that lie more than 30 ps early at the slow corner get a BUFx4 ahead
+# of them for each 22 ps.
+set late_port_pins {}
+set early_port_groups {}
+if {$::env(ECO_CLOCK_SLEW)} {
+  source [file dirname [info script]]/port_registers.tcl
+  set port_registers [port_registers]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set means {}
+  foreach corner {slow fast} {
+    set times [lmap corners [dict values $latencies] {dict get $corners $corner}]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set early_pins {}
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_registers [string map {\\ {}} [sta::get_full_name [$pin instance]]]]} {
+      continue
+    }
+    set late 0.0
+    foreach corner {slow fast} {
+      set late [expr {max($late, [dict get $corners $corner] - [dict get $means $corner])}]
+    }
+    set early [expr {[dict get $means slow] - [dict get $corners slow]}]
+    if {$late > 40e-12} {
+      lappend late_port_pins [sta::sta_to_db_pin $pin]
+    } elseif {$early > 30e-12} {
+      dict lappend early_pins [sta::get_full_name [get_nets -of_objects $pin]] [list $pin $early]
+    }
+  }
+  dict for {net members} $early_pins {
+    set early [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lappend early_port_groups [list $net [lmap member $members {lindex $member 0}] \
+      [expr {int($early / 22e-12 + 0.5)}]]
+  }
+  puts "eco: $tag has [llength $late_port_pins] port registers over 40 ps late and\
+    [llength $early_port_groups] leaf nets with port registers over 30 ps early"
+}
+
 set status [open $::env(ECO_STATUS) w]
-set clock_work [expr {$::env(ECO_CLOCK_SLEW) && [llength $clock_slew_nets]}]
+set clock_work [expr {$::env(ECO_CLOCK_SLEW)
+  && [llength $clock_slew_nets] + [llength $late_port_pins] + [llength $early_port_groups]}]
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$clock_work} {
   puts "eco: $tag meets setup, hold, slew and load limits"
   puts $status met
@@ -214,8 +267,9 @@ puts "eco: [llength $hold_cells] hold cells moved beside their loads"
 # on nets of 5 to 16 pins over 30 to 105 um. A net is left alone where its slew comes from its driver's input
 # (the net above is then cloned). The check runs in a session with the
 # typical libraries (flow/clock_slew.tcl), and only in the rounds named by
-# ECO_CLOCK_SLEW, since the timing of the new clock nets is repaired in the
-# next round.
+# ECO_CLOCK_SLEW (the first), since the timing of the new clock nets is
+# repaired in the next round. The port registers' moves and pads planned
+# above are made here too.
 proc group_x {group} {
   expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}
 }
@@ -324,6 +378,37 @@ if {$::env(ECO_CLOCK_SLEW)} {
       $name $worst $count $span [llength $parts] $moved]
   }
   puts "eco: $cloned clock drivers cloned"
+
+  set moved 0
+  foreach iterm $late_port_pins {
+    set leaf [[$iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    set buffer [$leaf getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]
+        || [regexp {^clock_(root|trunk|tap)} [$buffer getName]]} {
+      continue
+    }
+    set upper [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    incr moved
+  }
+  set pads 0
+  set index 0
+  foreach group $early_port_groups {
+    lassign $group net pins count
+    for {set i 0} {$i < $count} {incr i} {
+      set name clock_port_pad_${tag}_${index}_$i
+      set now [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $now -load_pins $pins \
+        -buffer_name $name -net_name $name
+      incr pads
+    }
+    incr index
+  }
+  puts "eco: $moved late port registers moved up a level, $pads pads ahead of early ones"
 }
 
 # Cells that repair left alone are locked while the new and resized ones
