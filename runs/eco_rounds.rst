@@ -72,3 +72,104 @@ same final database:
      - fail: port registers of ``clk`` from 73.8 ps early to 86.2 ps late
        of the mean (window 53.6 ps), as ``signoff`` found; ``clk_axi``
        within 1.8 ps
+
+The clean pass (full-3)
+-----------------------
+
+``full-3`` began in an empty build folder, in a fresh clone of commit
+``3a2495c``, with ``make route NUM_THREADS=10``. Once the scan stitching
+had ended, the make was stopped as the clock tree began, the clone was
+brought to commit ``788d46a`` (port registers at any depth and the step
+for late ones), and ``make route`` went on; the stages before the tree
+have the same inputs at both commits, so their stamps held. Times are
+wall-clock at 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synth to scan_stitch
+     - 43 min (synthesis 4.5, placement 36)
+     - as in CI's flow, with timing-driven placement
+   * - cts
+     - 30 min
+     - taps 387.9 to 397.5 ps, ``clk_axi`` 377.0 ps; 239 port-register
+       buffers, one late port register moved up two levels; 3,216 hold
+       buffers; setup +0.20 ps, hold -0.56 ps (placement estimate); own
+       clock report: port registers of ``clk`` from 12.1 ps early to
+       25.8 ps late of the mean, ``clk_axi`` within 2.4 ps
+   * - groute
+     - 126 min (global route 99)
+     - 0 overflow, 1,308,959 um; before repair setup -734.8 ps (long nets
+       without buffers: one gate took 767 ps), after slew repair (260
+       buffers on 155 nets) and setup repair +0.21 ps; after legalization
+       and the last incremental routes -141.8 ps (TNS -5,207 ps), hold
+       -56.0 ps; worst path from a gated scoreboard register to another
+       gate's enable
+   * - route
+     - running when this record was written
+     - 45,178 violations after the first iteration, 102 after the
+       eleventh (``full-2``: 44,740 and 20)
+
+Probes on ``full-3``'s global routes (outside the flow, 1 thread, slow
+corner unless named): the port registers of ``clk`` lie from 14.0 ps early
+to 66.5 ps late of the mean (latest arrival), and the 12 over the window
+are the output registers of ``tx_coef_data`` and ``tx_desc_data`` and
+``transform_skid_valid`` on three leaf nets of tap 2 near x = 155 um. At
+the typical corner 57 clock pins on 8 nets are over 60 ps, worst 196.6 ps
+(``trunk-1``: 82 pins on 13 nets, worst 191.6 ps).
+
+Stage eco in rounds (eco-3, eco-4, eco-5)
+-----------------------------------------
+
+``eco-3`` ran one round of the new stage (commit ``75a65bc``, 4 threads)
+on the database that ``eco-1`` had made: extracted, it read -277.2 ps of
+setup and -13.9 ps of hold; repair reached -50.2 ps and +0.01 ps in the
+flow's view with 16 hold cells; the router stopped once on DRT-1231 and
+the session ended without a message during the second try.
+
+``eco-4`` (commit ``75a65bc``, 4 threads) and ``eco-5`` (commit
+``e07f439``, 10 threads) ran the whole stage on the routed database of
+``full-2``. Their first rounds agree:
+
+.. list-table:: first round on full-2's routed block (flow figures; hold
+   with ``scan_en`` free)
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - slew misses
+   * - extracted, before repair
+     - -81.88
+     - -106.93
+     - 332
+   * - after slew repair
+     - -81.88
+     - -106.93
+     - 48
+   * - after setup repair
+     - +0.31
+     - -106.93
+     - 46
+   * - after hold repair (20 ps setup margin)
+     - +0.31
+     - +0.01
+     - 46
+
+1,375 hold cells were moved beside their loads. At the typical corner 22
+clock nets had clock pins over 55 ps (worst 291.8 ps, as ``signoff``
+found); 38 clones split them into groups. 3,003 nets lost their wires. In
+``eco-4`` the router's first try stopped with DRT-1231 on the scan-enable
+pins of ``scoreboard.busy_row[2439]`` and ``filter_skid[27]``, whose nets
+repair had not changed, and the second try in the same session ended
+without a message at 20%. ``eco-5`` gave each try a session: the first
+logged DRT-1231 on the same pin at the start of the first iteration, went
+on to 20% (15 GB) and ended at the second pin. A session that freed both
+pins' nets from that log followed (the step now in the flow), and the
+second try passed the first iteration without DRT-1231 (7,278 violations
+after it). It was stopped there, so that the detailed route of
+``full-3`` would have the machine to itself; ``eco-5`` has no routed or
+extracted figure.

@@ -274,6 +274,26 @@ figure.
      - \-
      - \-
      - \-
+   * - eco-5
+     - stage eco of commit ``e07f439`` (free step of ``681df5b`` by hand)
+       on the routed database of ``full-2`` (10 threads)
+     - first round's second router try, stopped for ``full-3``
+     - -81.9 extracted; +0.31 after repair (flow)
+     - \-
+     - -106.9 extracted; +0.01 after repair (flow)
+     - \-
+     - \-
+     - \-
+   * - full-3
+     - ``make route`` from an empty build folder (commit ``3a2495c``, from
+       the tree on ``788d46a``), 10 threads
+     - detailed route (running)
+     - +0.20 after the tree; -141.8 on the global routes
+     - -5,207 on the global routes
+     - -0.56 after the tree; -56.0 on the global routes
+     - 0
+     - 102 router (11th iteration)
+     - 30,026 after global route
    * - views-1
      - hand-off views and the own checks on the final database of
        ``full-2`` (2 threads)

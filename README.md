@@ -23,7 +23,8 @@ The RTL is frozen (commit `953865c`, the last RTL change, which added
 `full-3` is that pass: it began in an empty build folder at commit
 `3a2495c` and, from the clock tree on, runs the flow of commit `788d46a`
 (the stages before it have the same inputs in both); at this commit it
-@FULL3@. Its stage eco, the hand-off views and the whole `signoff` run
+has routed globally without overflow and its detailed route is running.
+Its stage eco, the hand-off views and the whole `signoff` run
 are still to come, so the sign-off figures below are still those of run
 `full-2` (flow of commit `2b09b54`): a routed block with no violation,
 fill and GDS made from the routed database directly, and a whole `signoff`
@@ -54,7 +55,15 @@ adds hold cells. Its first round also clones the driver of each clock net
 whose clock pins exceed 55 ps at the typical corner, timed in a session
 with the typical libraries, one clone for each group of pins; on
 `full-2`'s routed layout that check finds the worst clock pin at
-291.8 ps, as `signoff` did (run `eco-4`). @ECO@
+291.8 ps, as `signoff` did (run `eco-4`). The first round has run twice
+on `full-2`'s layout (runs `eco-4` and `eco-5`): repair reached +0.31 ps of
+setup and +0.01 ps of hold in the flow's view, 38 clones split the 22 slow
+clock nets, and 3,003 nets lost their wires; the router's tries then
+stopped on DRT-1231 (see the known weaknesses), so no round has yet been
+routed to the end and extracted again. The first round also moves port
+registers that are more than 40 ps late on the extracted clock up a level
+and pads early ones (commit `1bac026`; a probe on `full-3`'s global routes
+moved the 12 that were 66 ps late), which has not run on a routed layout.
 
 Clock slew on the global routes of the newer trees is still over the 60 ps
 limit (run `trunk-1`: 171 pins at SS, worst 203.4 ps, on leaf nets that
@@ -77,8 +86,9 @@ commit `e6672ff`, `trunk-1` from commit `5ba0437`, `eco-1` from the stage
 eco of commit `170474b` and `eco-2` from that of commit `6b5bfba` (both on
 the routed database of `full-2`), `late-probe` from commit `788d46a`'s
 step run by hand, `eco-3` and `eco-4` from the stage eco of commit
-`75a65bc`, `eco-5` from that of commit `e07f439`, `views-1` from commit
-`75a65bc`, and the older runs from the commits that the run table gives.
+`75a65bc`, `eco-5` from that of commit `e07f439` (its free step as in
+commit `681df5b`), `views-1` from commit `75a65bc`, `full-3` as its record
+says, and the older runs from the commits that the run table gives.
 
 ### RTL freeze
 
@@ -98,8 +108,8 @@ failing test.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps after repair on the global routes (estimate); -81.9 ps, 191 endpoints, TNS -4.97 ns at sign-off on the routed block without eco; stage eco on the same layout: +0.31 ps in the flow's view, -277.2 ps extracted after rerouting | full-2, eco-1 | open |
-| hold at FF and SS | >= 0 | -106.9 ps at FF (1,242 endpoints), -63.8 ps at SS, in both modes, at sign-off without eco; output hold -4.4 ps at FF; stage eco on the same layout: +0.01 ps in the flow's view, -13.9 ps extracted after rerouting | full-2, eco-1 | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps after repair on the global routes (estimate); -81.9 ps, 191 endpoints, TNS -4.97 ns at sign-off on the routed block without eco; stage eco on the same layout: +0.31 ps in the flow's view, -277.2 ps extracted after rerouting; `full-3`: +0.20 ps after the tree, -141.8 ps (TNS -5,207 ps) on the global routes after repair (estimate) | full-2, eco-1, full-3 | open |
+| hold at FF and SS | >= 0 | -106.9 ps at FF (1,242 endpoints), -63.8 ps at SS, in both modes, at sign-off without eco; output hold -4.4 ps at FF; stage eco on the same layout: +0.01 ps in the flow's view, -13.9 ps extracted after rerouting; `full-3` on the global routes -56.0 ps (estimate, repaired in stage eco) | full-2, eco-1, full-3 | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
 | scan shift | 10 ns | shift simulation passes through all 4 chains (5,816, 5,815, 5,816 and 136 flops) of CI's stitched netlist | CI | open until routed |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
@@ -118,10 +128,10 @@ failing test.
 | DRC, LVS, routing | clean | sign-off `drc` (95 of 473 windows), `lvs` and `routing` pass | full-2 | met |
 | slew | <= 320 ps (Liberty) | 319 pins over at SS, worst 521.2 ps; after stage eco 77 pins, worst 678.5 ps on a delay cell's routed net | full-2, eco-1 | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
-| clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate) | full-2 | met before routing |
-| port registers | within 5% (53.6 ps) of the mean | 86.2 ps at SS at sign-off, 382 of 1,201 port registers over; 19.4 ps early to 30.4 ps late on the global routes of the tree with the trunk repeaters (probe, not routed) | full-2, trunk-1 | open |
-| clock slew | <= 60 ps at TT | 291.8 ps at sign-off, 114 of 17,583 clock pins over; on the global routes of the newer trees 171 pins over at SS, worst 203.4 ps, on wide leaf nets (probe) | full-2, trunk-1 | open |
-| global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire; the tree with gate clones left 6 in two regions, the tree with the trunk repeaters none | full-1, full-2, clone-2, trunk-1 | met on the routed layout |
+| clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate); `full-3` 9.6 ps (387.9 to 397.5 ps) | full-2, full-3 | met before routing |
+| port registers | within 5% (53.6 ps) of the mean | 86.2 ps at SS at sign-off, 382 of 1,201 port registers over (the own report gives the same); `full-3`: 12.1 ps early to 25.8 ps late after the tree, 14.0 ps early to 66.5 ps late on the global routes (probe; 12 registers over, which stage eco's first round moves) | full-2, views-1, full-3 | open |
+| clock slew | <= 60 ps at TT | 291.8 ps at sign-off, 114 of 17,583 clock pins over; on the global routes of the newer trees 171 pins over at SS, worst 203.4 ps, on wide leaf nets (probe); `full-3` on the global routes at TT 57 pins on 8 nets, worst 196.6 ps (probe), which stage eco's clones are to take | full-2, trunk-1, full-3 | open |
+| global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire; the tree with gate clones left 6 in two regions, the tree with the trunk repeaters none; `full-3` 0 overflow after 99 minutes, 1,308,959 um | full-1, full-2, clone-2, trunk-1, full-3 | met on the routed layout |
 | logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist | full-2 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed block without eco: 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`) | full-2 | open |
 
@@ -198,6 +208,7 @@ make pictures            # layout and congestion pictures from the final DEF
 `build/vps/STAGE/` and is redone when the content of its inputs changes.
 The stages are synth, floorplan, pdn, scan_replace, place, scan_stitch,
 cts, groute (global route, repair and decap), route (detailed route), eco
-(timing on extracted parasitics, with repair and rerouting only on a miss)
-and final (fill, DEF, netlist and GDS). `make signoff BUILD_DIR=build/NAME`
+(timing on extracted parasitics; on a miss, repair, clock-net splits,
+port-register moves and rerouting, in rounds) and final (fill, DEF,
+netlist and GDS). `make signoff BUILD_DIR=build/NAME`
 signs off the layout in that folder and reports under `build/signoff/NAME`.
