@@ -1,7 +1,7 @@
 Repair in rounds, the port registers, and the clean pass
 ========================================================
 
-Runs ``late-probe``, ``full-3``, ``eco-3``, ``eco-4``, ``eco-5`` and
+Runs ``late-probe``, ``full-3``, ``eco-3``, ``eco-4``, ``eco-5``, ``eco-check`` and
 ``views-1``. ``full-3`` is the pass from an empty build folder; the stage
 eco runs are trials of the stage on the routed database of ``full-2`` (or,
 for ``eco-3``, on what ``eco-1`` made of it); ``views-1`` writes the
@@ -173,3 +173,12 @@ second try passed the first iteration without DRT-1231 (7,278 violations
 after it). It was stopped there, so that the detailed route of
 ``full-3`` would have the machine to itself; ``eco-5`` has no routed or
 extracted figure.
+
+After the last changes to the round (the SDC read after the parasitics,
+and the port-register step), a round session that only times
+(``eco-check``, commit ``1bac026``, 2 threads, on the routed database of
+``full-2``) gave the same first figures, setup -81.88 ps and hold
+-106.93 ps, 22 clock nets over 55 ps at the typical corner, and 46 port
+registers over 40 ps late with 111 leaf nets of port registers over 30 ps
+early (``full-2``'s tree, whose port registers ``signoff`` found 86.2 ps
+from the mean).

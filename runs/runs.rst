@@ -284,6 +284,16 @@ figure.
      - \-
      - \-
      - \-
+   * - eco-check
+     - a round of stage eco (commit ``1bac026``) that only times, on the
+       routed database of ``full-2`` (2 threads)
+     - timing on extracted parasitics
+     - -81.9
+     - \-
+     - -106.9
+     - \-
+     - \-
+     - \-
    * - full-3
      - ``make route`` from an empty build folder (commit ``3a2495c``, from
        the tree on ``788d46a``), 10 threads
