@@ -87,7 +87,8 @@ eco of commit `170474b` and `eco-2` from that of commit `6b5bfba` (both on
 the routed database of `full-2`), `late-probe` from commit `788d46a`'s
 step run by hand, `eco-3` and `eco-4` from the stage eco of commit
 `75a65bc`, `eco-5` from that of commit `e07f439` (its free step as in
-commit `681df5b`), `views-1` from commit `75a65bc`, `full-3` as its record
+commit `681df5b`), `eco-check` from commit `1bac026`, `views-1` from commit
+`75a65bc`, `full-3` as its record
 says, and the older runs from the commits that the run table gives.
 
 ### RTL freeze
