@@ -111,7 +111,7 @@ wall-clock at 10 threads.
    * - route
      - running when this record was written
      - 45,178 violations after the first iteration, 102 after the
-       eleventh, 104 after the sixteenth (``full-2``: 44,740, 20 and 3);
+       eleventh, 104 after the 22nd (``full-2``: 44,740, 20 and 3);
        still running when the session closed, which ends it
 
 Probes on ``full-3``'s global routes (outside the flow, 1 thread, slow

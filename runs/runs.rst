@@ -302,7 +302,7 @@ figure.
      - -5,207 on the global routes
      - -0.56 after the tree; -56.0 on the global routes
      - 0
-     - 104 router (16th iteration)
+     - 104 router (22nd iteration)
      - 30,026 after global route
    * - views-1
      - hand-off views and the own checks on the final database of
