@@ -29,7 +29,9 @@ if {[setting ECO_FREE_FROM ""] ne ""} {
   set message "the try that $log records ended the session"
 } else {
   set log $::env(ECO_LOG)
-  if {![catch {detailed_route -output_drc $out/violations_$::env(ECO_TAG).rpt -verbose 1} message]} {
+  # As in stage route, the router stops after its twentieth iteration.
+  if {![catch {detailed_route -output_drc $out/violations_$::env(ECO_TAG).rpt \
+                 -droute_end_iter 20 -verbose 1} message]} {
     check_antennas
     write_db $::env(ECO_DB_OUT)
     finish routed
