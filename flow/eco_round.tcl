@@ -440,13 +440,47 @@ foreach vt {R L SL} {
 filler_placement -prefix DECAP_ $decap
 global_connect
 
+# TRUNK RULE
+# Stage cts of commits up to this one gives the trunk's nets a rule of
+# twice the width on M4 to M7 (0.048 and 0.064 um). Those widths are not in
+# the layers' width tables (0.024, 0.12, ... on M4 and M5; 0.032, 0.16, ...
+# on M6 and M7), and where the wide wires meet vias the router leaves
+# "Rect Only" violations: 84 of the 102 after the tenth iteration of
+# full-3's detailed route, all on trunk nets. The rule keeps its double
+# spacing and takes the default width, and its nets are routed again.
+set trunk_nets {}
+foreach ndr [[ord::get_db_block] getNonDefaultRules] {
+  set widened 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} {
+      continue
+    }
+    set rule [$ndr getLayerRule $layer]
+    if {$rule ne "NULL" && [$rule getWidth] != [$layer getWidth]} {
+      puts "eco: rule [$ndr getName] on [$layer getName]: width [$rule getWidth] -> [$layer getWidth] (database units)"
+      $rule setWidth [$layer getWidth]
+      set widened 1
+    }
+  }
+  if {$widened} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] eq $ndr} {
+        lappend trunk_nets [$net getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $trunk_nets] nets with a rule of default width now"
+
 # REROUTE
 # Every net whose pins changed, moved or were resized loses its wires, and
-# the router routes those again on the incremental global routes.
+# the router routes those again on the incremental global routes, as do
+# the nets whose rule changed above (on their own guides).
 set pins_after [net_pins]
 set rerouted 0
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+  if {[lsearch -exact $trunk_nets $name] < 0 && [dict exists $pins_before $name]
+      && [dict get $pins_before $name] eq $pins} {
     continue
   }
   set wire [[[ord::get_db_block] findNet $name] getWire]
