@@ -578,8 +578,14 @@ sign-off holds on ASAP7. The trunk buffers stand beside the macros, and
 each tap is padded in whole buffer steps and then trimmed by the size of
 its own buffer, so the taps end within 15 ps of each other. No trunk arm is
 longer than 60 um: the two first arms (about 100 um each) get a repeater at
-their middle, and the trunk's nets are drawn at twice the width and spacing
-on M4 to M7. Without both, the router bent one first arm over other layers,
+their middle, and the trunk's nets are drawn at twice the spacing on M4 to
+M7, at the layers' default width. (They were drawn at twice the width as
+well until run ``full-3``, where the router left "Rect Only" markers where
+such wires met vias: 0.048 and 0.064 um are not in these layers' width
+tables; stage eco of that run reset the width and routed those nets again
+without a marker. A pass that draws them so from the tree on has not yet
+run.)
+Without the repeaters and the rule, the router bent one first arm over other layers,
 its wire delay rose to 100 ps against 19 ps for the other, and whole taps
 came 150 ps late or 110 ps early on the global routes (run record "Repair
 on the routed block, and the clock trunk").

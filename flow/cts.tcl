@@ -171,10 +171,13 @@ foreach {depth cell} {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L 3 BUFx12f_ASAP
 }
 set taps $level
 
-# The trunk's nets are drawn at twice the width and spacing on M4 to M7,
-# which halves their resistance and keeps neighbours off them.
+# The trunk's nets keep twice the spacing on M4 to M7, which keeps
+# neighbours off them, at the layers' default width. Twice the width (0.048
+# and 0.064 um) is not in the width tables of these layers, and on full-3
+# the router left 108 "Rect Only" violations where such wires met vias; the
+# next allowed widths (0.12 and 0.16 um) take three tracks or more.
 create_ndr -name clock_trunk \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net

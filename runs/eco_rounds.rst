@@ -108,11 +108,19 @@ wall-clock at 10 threads.
        and the last incremental routes -141.8 ps (TNS -5,207 ps), hold
        -56.0 ps; worst path from a gated scoreboard register to another
        gate's enable
-   * - route
-     - running when this record was written
+   * - route (first try)
+     - stopped after 2 h 23 min
      - 45,178 violations after the first iteration, 102 after the
        eleventh, 104 after the 22nd (``full-2``: 44,740, 20 and 3);
-       still running when the session closed, which ends it
+       ended by the close of the working session
+   * - route (commit ``d3c9a4e``, at most 20 iterations)
+     - 121 min
+     - 45,178 after the first iteration, 94 after the twelfth, 113 after
+       the twentieth: 108 "Rect Only" on M4 and M5 on the clock trunk's
+       nets and ``clk``, 4 spacing and 1 short on M3 against the power
+       grid's via stacks (the only VSS and VDD shapes on M3); 1,053,302 um
+       of wire, no antenna violation; stage eco and sign-off follow in the
+       record "The clean pass to sign-off"
 
 Probes on ``full-3``'s global routes (outside the flow, 1 thread, slow
 corner unless named): the port registers of ``clk`` lie from 14.0 ps early

@@ -295,15 +295,20 @@ figure.
      - \-
      - \-
    * - full-3
-     - ``make route`` from an empty build folder (commit ``3a2495c``, from
-       the tree on ``788d46a``), 10 threads
-     - detailed route (running)
-     - +0.20 after the tree; -141.8 on the global routes
-     - -5,207 on the global routes
-     - -0.56 after the tree; -56.0 on the global routes
+     - ``make signoff`` from an empty build folder (commit ``3a2495c``,
+       from the tree on ``788d46a``, from the detailed route on
+       ``b80cfc8``), 10 threads
+     - sign-off (SIGNOFF FAIL, 23 pass)
+     - +0.20 after the tree; -141.8 on the global routes; -82.7 at
+       sign-off after one eco round
+     - -5,207 on the global routes; -5,216 at sign-off
+     - -0.56 after the tree; -56.0 on the global routes; -22.0 at
+       sign-off (FF)
      - 0
-     - 104 router (22nd iteration)
-     - 30,026 after global route
+     - 113 router after stage route (108 "Rect Only" on the trunk), 3
+       after stage eco; ``drc`` passes, ``routing`` 3 (M3 spacing)
+     - 30,026 after global route; 15,838 at sign-off, as
+       ``signoff`` counts it
    * - views-1
      - hand-off views and the own checks on the final database of
        ``full-2`` (2 threads)
@@ -319,4 +324,4 @@ Records: "R13 trial: turned SRAM macros", "Placement of the block",
 "First full pass",
 "First clock tree and global route", "Full pass to GDS", "Repair on
 the routed block, and the clock trunk" and "Repair in rounds, the port
-registers, and the clean pass".
+registers, and the clean pass" and "The clean pass to sign-off".

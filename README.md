@@ -9,9 +9,9 @@ reconstructed samples for neighbor reads and the loop filter. It is one flat
 block in ASAP7 with ten `fakeram_256x128` macros, to be closed at
 933 MHz (1,072 ps).
 
-![layout](runs/layout_routed.png)
+![layout](runs/layout_full3.png)
 
-The routed block (run `full-2`): the three coefficient pairs with 10 um
+The final block (run `full-3`): the three coefficient pairs with 10 um
 channels, and the two sample pairs with their wide channels.
 
 ## Status
@@ -19,64 +19,45 @@ channels, and the two sample pairs with their wide channels.
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
 
-`make signoff` has not yet run to the end from a clean checkout. Run
-`full-3` is that pass: it began in an empty build folder at commit
-`3a2495c` and, from the clock tree on, runs the flow of commit `788d46a`
-(the stages before it have the same inputs in both); at this commit it
-has routed globally without overflow and its detailed route is running.
-Its stage eco, the hand-off views and the whole `signoff` run
-are still to come, so the sign-off figures below are still those of run
-`full-2` (flow of commit `2b09b54`): a routed block with no violation,
-fill and GDS made from the routed database directly, and a whole `signoff`
-run that ends in SIGNOFF FAIL with 25 checks passing (logic, gate
-simulation, DRC, LVS, routing, power and IR drop among them) and slack,
-clocks and electrical failing (`runs/signoff.csv`, record "Full pass to
-GDS").
+`make signoff` has run to the end from an empty build folder (run
+`full-3`, record "The clean pass to sign-off"): every stage to GDS, the
+hand-off views, a whole `signoff` run and the own checks. It began at
+commit `3a2495c`, ran the flow of commit `788d46a` from the clock tree on
+and that of commit `b80cfc8` from the detailed route on (the stages
+before have the same inputs in each). `signoff` ends in SIGNOFF FAIL
+with 23 checks passing (logic, equivalence, gate simulation, DRC, LVS,
+power, IR drop and mutants among them); routing, slack and clocks fail and
+electrical is open, each miss in `signoff/pending` with its figure:
 
-Port registers. `signoff` holds every register on a path from or to a data
-port, at any depth of logic; the flow and the own clock report counted only
-those within four cells of a port (1,005 of them on `trunk-1`'s tree). Both
-now search at any depth and find 1,201 registers of `clk`, as `signoff`
-does, and on `full-2`'s final database the own report gives the same 86.2 ps
-as `signoff`. Stage cts pads the early ones, as before, and moves a port
-register that is more than 25 ps late up its own gated branch. After the
-tree of `full-3` (placement estimate), the port registers of `clk` lie from
-12.1 ps early to 25.8 ps late of the mean, inside the 53.6 ps window
-(record "Repair in rounds, the port registers, and the clean pass").
+- setup -82.7 ps at SS (230 endpoints), worst from a scoreboard register
+  behind one clock gate into the enable of another;
+- hold -22.0 ps at FF (125 endpoints); the worst path at each corner is
+  a scan link between registers whose clocks differ;
+- 121 pins over the 320 ps slew limit at SS, worst 508.3 ps;
+- clock slew 227.2 ps at TT on 12 of 17,583 clock pins, the 12 port
+  registers that stage eco moved onto one net;
+- 3 spacing markers on M3 between two nets and the power grid's via
+  stacks, left by the router.
 
-Stage eco. Its first timing on extracted parasitics equals `signoff`'s
-(run `eco-1`), but one pass did not close the block: the cells that repair
-adds are timed without wire until they are routed and extracted again, and
-hold repair puts its delay cells halfway along a long net (one took 380 ps
-after rerouting in `eco-1`). The stage now repairs in rounds, each in
-sessions of its own on the extraction of the last round's routes, moves
-each hold cell beside its loads, and keeps 20 ps of setup margin when it
-adds hold cells. Its first round also clones the driver of each clock net
-whose clock pins exceed 55 ps at the typical corner, timed in a session
-with the typical libraries, one clone for each group of pins; on
-`full-2`'s routed layout that check finds the worst clock pin at
-291.8 ps, as `signoff` did (run `eco-4`). The first round has run twice
-on `full-2`'s layout (runs `eco-4` and `eco-5`): repair reached +0.31 ps of
-setup and +0.01 ps of hold in the flow's view, 38 clones split the 22 slow
-clock nets, and 3,003 nets lost their wires; the router's tries then
-stopped on DRT-1231 (see the known weaknesses), so no round has yet been
-routed to the end and extracted again. The first round also moves port
-registers that are more than 40 ps late on the extracted clock up a level
-and pads early ones (commit `1bac026`; a probe on `full-3`'s global routes
-moved the 12 that were 66 ps late), which has not run on a routed layout.
+The port registers now lie within the 5% window and output hold passes,
+both of which failed on the earlier routed block (`full-2`, without eco).
+The figures in `runs/signoff.csv` are this run's.
 
-Clock slew on the global routes of the newer trees is still over the 60 ps
-limit (run `trunk-1`: 171 pins at SS, worst 203.4 ps, on leaf nets that
-gather clock gates or gated registers over 44 to 109 um); stage eco's
-clock-net clones are the repair that the flow now carries for it, and it
-has not yet run on a routed layout of these trees.
+Stage eco ran one round on `full-3`'s routed layout: timed on extracted
+parasitics (setup -125.6 ps, hold -56.6 ps), it repaired to +0.06 ps and
++0.02 ps in its own view, split 9 slow clock nets with 10 clones, moved 12
+late port registers up a level and rerouted 1,436 nets; after routing and
+extraction it read -82.7 ps and -22.0 ps, as `signoff` then did. The cells
+and nets that a round adds are timed without wire until they are routed,
+which is why the stage repairs in rounds; it now runs one round unless
+`ECO_ROUNDS` asks for more, since a round costs about 1.5 hours on this
+machine, and a second round has not yet run.
 
-The hand-off views (abstract, netlist, parasitics, SDC and one timing view
-a corner, each corner in a session of its own) and the own checks that
-`make signoff` runs after `signoff` were run for the first time, on
-`full-2`'s final database (run `views-1`): placement, floorplan and scan,
-the scan shift on the final netlist and the reset simulation pass; the
-clock report fails at 86.2 ps, as `signoff` does.
+The clock trunk's nets had a rule of twice the width on M4 to M7, widths
+that these layers' width tables do not hold; the detailed router left 108
+"Rect Only" markers where such wires met vias. Stage eco reset the rule to
+the default width for `full-3`, and stage cts now draws the trunk at the
+default width with twice the spacing (after `full-3`, not yet run).
 
 Figures name their run in the run table under `runs/`. Bench, coverage and
 mutant figures are from commit `30efe32` (CI); `full-1` and `full-2` are
@@ -88,8 +69,8 @@ the routed database of `full-2`), `late-probe` from commit `788d46a`'s
 step run by hand, `eco-3` and `eco-4` from the stage eco of commit
 `75a65bc`, `eco-5` from that of commit `e07f439` (its free step as in
 commit `681df5b`), `eco-check` from commit `1bac026`, `views-1` from commit
-`75a65bc`, `full-3` as its record
-says, and the older runs from the commits that the run table gives.
+`75a65bc`, `full-3` from the commits named above, and the older runs from
+the commits that the run table gives.
 
 ### RTL freeze
 
@@ -109,10 +90,10 @@ failing test.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -49.7 ps after placement; -0.57 ps (TNS -1.1 ps) after the tree and repair; -103.8 ps after repair on the global routes (estimate); -81.9 ps, 191 endpoints, TNS -4.97 ns at sign-off on the routed block without eco; stage eco on the same layout: +0.31 ps in the flow's view, -277.2 ps extracted after rerouting; `full-3`: +0.20 ps after the tree, -141.8 ps (TNS -5,207 ps) on the global routes after repair (estimate) | full-2, eco-1, full-3 | open |
-| hold at FF and SS | >= 0 | -106.9 ps at FF (1,242 endpoints), -63.8 ps at SS, in both modes, at sign-off without eco; output hold -4.4 ps at FF; stage eco on the same layout: +0.01 ps in the flow's view, -13.9 ps extracted after rerouting; `full-3` on the global routes -56.0 ps (estimate, repaired in stage eco) | full-2, eco-1, full-3 | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -82.7 ps, 230 endpoints, TNS -5.22 ns at sign-off after one eco round (`full-3`); on the way: +0.20 ps after the tree, -141.8 ps on the global routes after repair (estimate), -125.6 ps extracted after detailed routing, +0.06 ps in stage eco's view before its nets were routed; `full-2` without eco -81.9 ps | full-3, full-2 | open |
+| hold at FF and SS | >= 0 | -22.0 ps at FF (125 endpoints), -19.0 ps at TT, -16.3 ps at SS, in both modes, at sign-off after one eco round, the worst at each corner at a scan input; output hold passes; `full-2` without eco -106.9 ps at FF (1,242 endpoints) | full-3, full-2 | open |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; `clk_axi` latency 377 ps against 378 to 390 ps at the taps | tree-wide | open |
-| scan shift | 10 ns | shift simulation passes through all 4 chains (5,816, 5,815, 5,816 and 136 flops) of CI's stitched netlist | CI | open until routed |
+| scan shift | 10 ns | mode `shift` at sign-off: setup +4,407 ps at SS; hold as in `func` (-22.0 ps at FF, scan links); own shift simulation through the 4 chains (5,815, 5,816, 5,816 and 136 flops) of the final netlist passes | full-3 | open |
 | port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; early sign-off run only | CI | open |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | bench `workload`, throughput script | met |
 | neighbor read-back | <= 9 cycles | 9 | bench `latency` | met |
@@ -120,21 +101,21 @@ failing test.
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | bench, all nine runs | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants | met |
 | utilization at RTL freeze | 50% | 50% at the floorplan; 54.3% after CI's placement without timing | CI | met at floorplan |
-| density outside channels | <= 60%, 10 um bins <= 85% | one bin at 98% over the coefficient pairs, where the parser's coefficient pins bunch; the check measures bins, not the 60% average | CI | open |
+| density outside channels | <= 60%, 10 um bins <= 85% | final database: worst bin 81%, 55.2% of the free core area; CI's placement without timing: one bin at 98% over the coefficient pairs, where the parser's coefficient pins bunch; the check measures bins, not the 60% average | full-3, CI | open in CI |
 | outline | strip of about 5:1 | 4.26:1 | flow-wide | deviation |
-| signal layers | M1 to M7 | routed on M2 to M7, none on M8 or M9 (detailed route, 0 violations) | full-2 | met |
-| routing congestion | no overflow | 0 overflow at global route; routed DEF peaks at 65.8% (horizontal) and 50.1% (vertical) in 5 um bins | full-2 | met |
-| SLVT share | <= 28% of cells | 0.0% (43 of 112,209 cells) in CI's placement | CI | open until routed |
-| static IR drop | <= 3% a rail, 3 mW a macro | sign-off `ir` passes (feeds on the M9 pins) | full-2 | met |
-| DRC, LVS, routing | clean | sign-off `drc` (95 of 473 windows), `lvs` and `routing` pass | full-2 | met |
-| slew | <= 320 ps (Liberty) | 319 pins over at SS, worst 521.2 ps; after stage eco 77 pins, worst 678.5 ps on a delay cell's routed net | full-2, eco-1 | open |
+| signal layers | M1 to M7 | routed on M2 to M7, none on M8 or M9 | full-3 | met |
+| routing congestion | no overflow | 0 overflow at global route; final DEF peaks at 65.8% (horizontal) and 48.4% (vertical) in 5 um bins | full-3 | met |
+| SLVT share | <= 28% of cells | 0.5% (630 of 115,517 cells) in the final database | full-3 | met |
+| static IR drop | <= 3% a rail, 3 mW a macro | sign-off `ir` passes (feeds on the M9 pins) | full-3 | met |
+| DRC, LVS, routing | clean | sign-off `drc` (95 of 473 windows) and `lvs` pass; `routing` fails on 3 spacing markers on M3 against the power grid's via stacks | full-3 | open |
+| slew | <= 320 ps (Liberty) | 121 pins over at SS, worst 508.3 ps, after one eco round; `full-2` without eco 319 pins, worst 521.2 ps | full-3, full-2 | open |
 | cells | about 50,000 (estimate) | 108,261 after synthesis | synth | deviation |
 | clock taps | within 15 ps | 12.2 ps (378.0 to 390.2 ps, flow estimate); `full-3` 9.6 ps (387.9 to 397.5 ps) | full-2, full-3 | met before routing |
-| port registers | within 5% (53.6 ps) of the mean | 86.2 ps at SS at sign-off, 382 of 1,201 port registers over (the own report gives the same); `full-3`: 12.1 ps early to 25.8 ps late after the tree, 14.0 ps early to 66.5 ps late on the global routes (probe; 12 registers over, which stage eco's first round moves) | full-2, views-1, full-3 | open |
-| clock slew | <= 60 ps at TT | 291.8 ps at sign-off, 114 of 17,583 clock pins over; on the global routes of the newer trees 171 pins over at SS, worst 203.4 ps, on wide leaf nets (probe); `full-3` on the global routes at TT 57 pins on 8 nets, worst 196.6 ps (probe), which stage eco's clones are to take | full-2, trunk-1, full-3 | open |
+| port registers | within 5% (53.6 ps) of the mean | passes at sign-off after one eco round (stage eco moved 12 registers that were over 40 ps late); `full-2` without eco 86.2 ps, 382 of 1,201 over | full-3, full-2 | met |
+| clock slew | <= 60 ps at TT | 227.2 ps on 12 of 17,583 clock pins at sign-off after one eco round: the 12 port registers that the round moved onto one net; the round's 10 clones took the other slow nets under the limit; `full-2` without eco 291.8 ps, 114 pins | full-3, full-2 | open |
 | global route | no overflow | 0 overflow after 29 extra rounds (38 to 42 minutes), 1,299,024 um of wire; the tree with gate clones left 6 in two regions, the tree with the trunk repeaters none; `full-3` 0 overflow after 99 minutes, 1,308,959 um | full-1, full-2, clone-2, trunk-1, full-3 | met on the routed layout |
-| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist | full-2 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed block without eco: 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`) | full-2 | open |
+| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist | full-3 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, slack and clocks fail, electrical open (listed in `signoff/pending`) | full-3 | open |
 
 ### Known weaknesses
 
@@ -142,11 +123,24 @@ failing test.
   detailed router can then stop on a flop's scan-enable pin with no access
   point (DRT-1231), on a net that repair did not change; the same pin of
   `scoreboard.busy_row[2439]` failed in `eco-1`, `eco-3`, `eco-4` and
-  `eco-5`. After the error the router's session can end without a Tcl
+  `eco-5`, and that of `sample_buf.queue[523]` in `full-3`, at the start
+  of the router's third iteration (34 minutes lost). After the error the router's session can end without a Tcl
   error or a message, so each try has a session of its own, and the pins
   that a try's log names lose their nets' wires before the next one, at
   most eight tries a round; each try redoes pin access (10 to 25 minutes
   at 10 threads). The cause of the missing access point was not found.
+- Stage eco's move of late port registers joins them to the net above
+  their leaf buffer and does not split that net again: on `full-3` the
+  12 moved registers left that net at 232 ps of clock slew at TT, the
+  only clock-slew miss at sign-off.
+- Stage eco repairs setup and hold on the extracted layout but times the
+  cells and nets that it adds without wire, so one round leaves misses
+  that only the next one sees (`full-3`: +0.06 ps of setup in the round's
+  view, -82.7 ps after routing).
+- Both routers stop after twenty iterations. On `full-3` three spacing
+  markers on M3 next to the power grid's via stacks were left that way.
+- Setup on the global routes falls after legalization and the last
+  incremental routes (`full-3`: +0.21 ps after repair, -141.8 ps after).
 - A full detailed route of this block peaked at 36.8 GB (`full-2`), so the
   flow's runs do not route side by side on the 47 GB machine.
 - The flow's figures between the tree and detailed routing are estimates.
