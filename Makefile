@@ -61,6 +61,10 @@ export CELL_MODELS = $(BUILD_DIR)/cell_models
 # rewritten only when its digest changes, and the previous stage's stamp is
 # one of the inputs, so a change runs on down the flow.
 extra_inputs_eco = flow/extract.tcl flow/eco_round.tcl flow/eco_route.tcl flow/clock_slew.tcl flow/port_registers.tcl
+# Settings that only one stage reads join that stage's stamp alone.
+ECO_ROUNDS ?= 1
+export ECO_ROUNDS
+stage_vars_eco = ECO_ROUNDS
 extra_inputs_cts = flow/port_registers.tcl
 COMMON_INPUTS = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/common.tcl)
 inputs_synth = flow/synth.tcl flow/config.mk $(RTL_FILES)
@@ -92,7 +96,7 @@ $(BUILD_DIR)/synth/vps.v: $(BUILD_DIR)/synth/inputs.sha
 # PHYSICAL STAGES
 define physical_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(BUILD_DIR)/$(previous_$(1))/inputs.sha FORCE
-	$$(call stamp,$(1),$(call inputs_stage,$(1)),$(foreach name,$(FLOW_VARS),$(name)=$($(name))))
+	$$(call stamp,$(1),$(call inputs_stage,$(1)),$(foreach name,$(FLOW_VARS) $(stage_vars_$(1)),$(name)=$($(name))))
 
 $(BUILD_DIR)/$(1)/vps.odb: $(BUILD_DIR)/$(1)/inputs.sha | $(output_$(previous_$(1)))
 	@echo "$(1): openroad $(script_$(1)), log in $(BUILD_DIR)/$(1)/log.txt"

@@ -148,7 +148,9 @@ What this pass showed
   from -106.9 to -22.0 ps, but setup stays at -82.7 ps, and the slew and
   clock-slew misses move to nets that the round itself made: its repair
   times them without wire, and the 12 moved port registers overload the
-  net that they join. A second round is the stage's answer to that and
+  net that they join: its driver, a BUFx12f at (119.3, 14.6) um, now
+  drives 20 pins, the 12 registers about 40 um away at x 152 to 160 um
+  (probe on the final database, outside the flow). A second round is the stage's answer to that and
   has not run.
 - DRT-1231 stopped a router try again, on a scan-enable pin of an
   untouched register, and the freed net then routed.

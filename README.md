@@ -131,8 +131,10 @@ failing test.
   at 10 threads). The cause of the missing access point was not found.
 - Stage eco's move of late port registers joins them to the net above
   their leaf buffer and does not split that net again: on `full-3` the
-  12 moved registers left that net at 232 ps of clock slew at TT, the
-  only clock-slew miss at sign-off.
+  12 moved registers (x 152 to 160 um, at the south edge) joined a net of
+  20 pins whose driver stands at (119.3, 14.6) um, about 40 um away, and
+  that net reached 232 ps of clock slew at TT, the only clock-slew miss
+  at sign-off (probe on the final database).
 - Stage eco repairs setup and hold on the extracted layout but times the
   cells and nets that it adds without wire, so one round leaves misses
   that only the next one sees (`full-3`: +0.06 ps of setup in the round's
@@ -195,7 +197,8 @@ make model               # the protocol models (outside CI, a few minutes)
 make throughput          # the sustained workload at DESC_DEPTH 8, 16 and 24
 make signoff             # every stage to GDS, the hand-off views, a whole sign-off run
                          # and the own checks on the final database (hours);
-                         # SIGNOFF_ARGS=--record renews runs/signoff.csv
+                         # SIGNOFF_ARGS=--record renews runs/signoff.csv;
+                         # ECO_ROUNDS=2 gives stage eco a second round
 make pictures            # layout and congestion pictures from the final DEF
 ```
 
