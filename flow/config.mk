@@ -74,6 +74,9 @@ PLACE_TIMING_DRIVEN ?= 1
 # Setup repair on the global routes aims this far above zero (ps), to cover
 # part of the loss from global routes to extraction (flow/groute.tcl).
 GROUTE_SETUP_MARGIN = 15
+# Slew repair on the global routes aims this many percent under the limit,
+# for the detours of the detailed routes (flow/groute.tcl).
+GROUTE_SLEW_MARGIN = 20
 # Critical nets go on the layers of lower resistance; see flow/groute.tcl
 # for the trials.
 GROUTE_RESISTANCE_AWARE = 1

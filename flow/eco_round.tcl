@@ -312,84 +312,16 @@ repair_design
 routed_slack
 
 # LONG NETS
-# repair_design leaves a net whose driver meets the slew limit while its
-# far loads miss it on the wire. On full-5 such nets crossed the two sample
-# macros that stand back to back, with the driver on one side and the loads
-# 35 to 57 um away on the other (a BUFx3 reached 667 ps at SS at eight
-# loads), and no cell can stand over the macros. Each such net gets a
-# BUFx12f beside its driver for the loads more than 15 um away, so that a
-# strong driver takes the wire across.
+# Up to run full-7, each net with a slew miss here got a BUFx12f beside
+# its driver for the loads more than 15 um away. In full-7 that step made
+# things worse: the new buffer's net was timed without wire, and once
+# routed and extracted the load after one such buffer took 246 ps and the
+# worst slew rose to 621 ps. The step is gone; the long nets are met by the
+# slew margin of stage groute, before routing, and repair_design above
+# works on the extracted wires.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-proc find_iterm {name} {
-  set slash [string last / $name]
-  set inst_name [string range $name 0 $slash-1]
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm [string range $name $slash+1 end]]
-}
-proc slew_nets {} {
-  set file $::out/slew_nets_$::tag.rpt
-  report_check_types -max_slew -violators > $file
-  set stream [open $file]
-  set report [read $stream]
-  close $stream
-  set nets [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set iterm [find_iterm $name]
-    if {$iterm eq "NULL"} {
-      error "eco: slew violator $name not found in the database"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-set long_buffers 0
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-dict for {name net} [slew_nets] {
-  set driver [[$net getFirstOutput] getInst]
-  lassign [box_centre [$driver getBBox]] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [box_centre [[$iterm getInst] getBBox]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 15.0]} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master long_${tag}_$long_buffers]
-  set buffer_net [odb::dbNet_create [ord::get_db_block] long_net_${tag}_$long_buffers]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $buffer_net
-  }
-  $buffer setLocation [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1]
-  $buffer setPlacementStatus PLACED
-  puts [format "eco: %s drives %d loads over 15 um away; %s takes them" $name [llength $far] [$buffer getName]]
-  incr long_buffers
-}
-puts "eco: $long_buffers long nets buffered beside their drivers"
-routed_slack
 
 # Setup goes before hold: on full-2's routed block, setup repair after hold
 # (sizes and threshold swaps) took hold from +0.01 back to -51.5 ps, while
@@ -475,9 +407,28 @@ puts "eco: [llength $hold_cells] hold cells moved beside their loads"
 proc group_x {group} {
   expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}
 }
+# The next size of a clock buffer or gate with at least 1.5 times its
+# drive, in the same threshold flavour, or NULL.
+proc upsized_master {master} {
+  set name [$master getName]
+  if {![regexp {^(BUF|ICG)x(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> kind size suffix flavour]} {
+    return NULL
+  }
+  set sizes [expr {$kind eq "BUF" ? {4 6f 8 10 12f 16f 24} : {1 2 3 4 5}}]
+  foreach candidate $sizes {
+    if {[string trimright $candidate f] >= 1.5 * $size} {
+      set bigger [[ord::get_db] findMaster ${kind}x${candidate}_$flavour]
+      if {$bigger ne "NULL"} {
+        return $bigger
+      }
+    }
+  }
+  return NULL
+}
 if {$::env(ECO_CLOCK_SLEW)} {
   set block [ord::get_db_block]
   set cloned 0
+  set upsized 0
   foreach line $clock_slew_nets {
     lassign $line name worst driver_slew input_slew
     if {$input_slew > $clock_slew_limit && $worst - $driver_slew < 10} {
@@ -487,6 +438,24 @@ if {$::env(ECO_CLOCK_SLEW)} {
     if {$net eq "NULL"} {
       continue
     }
+    # A net whose worst pin is within 10 ps of its driver's output slew
+    # takes its slew from the driver's load, not from the wire, and its
+    # driver is upsized in place, which adds no wire and no level. A split
+    # moves wire to the net above instead: in full-7 the clone of a gated
+    # leaf stood far from its clock gate, whose output then took 141.5 ps
+    # to reach it, and the gated registers came 130 ps late.
+    if {$worst - $driver_slew < 10} {
+      set driver [[$net getFirstOutput] getInst]
+      set bigger [upsized_master [$driver getMaster]]
+      if {$bigger ne "NULL"} {
+        set was [[$driver getMaster] getName]
+        $driver swapMaster $bigger
+        incr upsized
+        puts [format "eco: %s (%.1f ps at the typical corner, %.1f ps at its driver) driver %s upsized from %s to %s" \
+          $name $worst $driver_slew [$driver getName] $was [$bigger getName]]
+        continue
+      }
+    }
     set split [split_clock_net $net $tag cloned]
     if {[llength $split]} {
       lassign $split count span parts moved
@@ -494,7 +463,7 @@ if {$::env(ECO_CLOCK_SLEW)} {
         $name $worst $count $span $parts $moved]
     }
   }
-  puts "eco: $cloned clock drivers cloned"
+  puts "eco: $upsized clock drivers upsized, $cloned cloned"
 
   set moved 0
   set loaded_nets [dict create]

@@ -97,6 +97,20 @@ proc setup_ps {} {
 }
 
 set margin [setting GROUTE_SETUP_MARGIN 15]
+# Slew and load are repaired with scan_en free, as in stage place: the
+# functional SDC holds it by case analysis, which hides its nets from
+# repair_design, and the gate clones of stage cts load it further. On the
+# extracted routes of run centre-1 (commit 061d69d), 213 of the 396 pins
+# over 320 ps at SS were scan-enable and scan-input pins, worst 579 ps at
+# the prediction queue's gate clones. The other pins read up to 401 ps,
+# 25% over the limit that repair had met on the global routes, so repair
+# here aims at the limit less GROUTE_SLEW_MARGIN percent.
+set slew_margin [setting GROUTE_SLEW_MARGIN 20]
+proc repair_electrical {slew_margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 set passes 5
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [setup_ps]
@@ -104,7 +118,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     write_db $out/pass_$pass.odb
   }
   global_route -start_incremental
-  repair_design
+  repair_electrical $slew_margin
   repair_timing -setup -setup_margin $margin
   detailed_placement
   check_placement -verbose
