@@ -266,11 +266,22 @@ signoff_revision: final handoff
 	$(MAKE) check_reset_x RESET_NETLIST=$(BUILD_DIR)/final/vps.v RESET_WORK=$(BUILD_DIR)/reset_x_final \
 	  || status=1; \
 	$(MAKE) clock_spread SPREAD_DB=$(FINAL_DB) SPREAD_SPEF=$(HANDOFF)/vps.spef || status=1; \
+	$(MAKE) port_slacks || status=1; \
 	$(if $(filter cut,$(REVISION)),$(MAKE) compare_pins BASE_DB=$(BASE_DIR)/final/vps.odb CUT_DB=$(FINAL_DB) || status=1;) \
 	exit $$status
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD_DIR)/handoff
+
+# Worst port slacks by interface for the integration notes: setup at SS and
+# hold at FF, each in a session with one corner loaded.
+port_slacks: $(HANDOFF)/port_slacks_setup.txt $(HANDOFF)/port_slacks_hold.txt
+$(HANDOFF)/port_slacks_setup.txt: $(HANDOFF)/vps.spef scripts/port_slacks.tcl
+	DB=$(FINAL_DB) SPEF=$(HANDOFF)/vps.spef CORNER=slow CHECK=max REPORT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/port_slacks.tcl > $(@:.txt=.log)
+$(HANDOFF)/port_slacks_hold.txt: $(HANDOFF)/vps.spef scripts/port_slacks.tcl
+	DB=$(FINAL_DB) SPEF=$(HANDOFF)/vps.spef CORNER=fast CHECK=min REPORT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/port_slacks.tcl > $(@:.txt=.log)
 
 handoff: $(HANDOFF)/vps.gds $(HANDOFF)/vps.lef $(HANDOFF)/vps.v $(HANDOFF)/vps.spef \
   $(HANDOFF)/vps.sdc $(HANDOFF)/vps_shift.sdc $(foreach corner,slow typical fast,$(HANDOFF)/vps_$(corner).lib)
@@ -293,7 +304,7 @@ $(HANDOFF)/vps_%.lib: $(HANDOFF)/vps.spef flow/handoff.tcl
 	VIEW=timing CORNER=$* openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
 	  -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null
 
-.PHONY: ci_bench check_early check_early_cut check_placed check_floorplan check_cut_outline check_scan_shift check_reset_x compare_pins clock_spread check_bad_inputs model bench throughput ci signoff signoff_revision handoff
+.PHONY: port_slacks ci_bench check_early check_early_cut check_placed check_floorplan check_cut_outline check_scan_shift check_reset_x compare_pins clock_spread check_bad_inputs model bench throughput ci signoff signoff_revision handoff
 
 # PICTURES
 FINAL_DEF ?= $(BUILD_DIR)/final/vps.def
