@@ -191,3 +191,43 @@ and the port-register step), a round session that only times
 registers over 40 ps late with 111 leaf nets of port registers over 30 ps
 early (``full-2``'s tree, whose port registers ``signoff`` found 86.2 ps
 from the mean).
+
+Probe eco-centre: one round without the long-net step
+-----------------------------------------------------
+
+Run ``full-7`` showed two steps of the round undoing it (record "The third
+clean pass (full-7)"): the long-net buffers, whose nets were timed without
+wire, and the clock-net splits. Commit ``cfa00bc`` takes out the long-net
+step and upsizes a clock net's driver, instead of splitting the net, where
+the net's worst clock pin is within 10 ps of the driver's own output slew
+(the slew comes from the load, not the wire). The probe ran stage eco of
+that commit with ``ECO_ROUNDS=1`` at 4 threads on the routed database of
+``centre-1-route`` (commit ``061d69d`` with the sample macros facing the
+middle; its global routes were repaired without ``scan_en`` free), with the
+router sharing the lock of run ``full-8``. Log excerpts::
+
+    eco: setup -36.80 ps, hold -15.75 ps (both modes), 396 slew and 0 capacitance misses
+    eco: setup -36.80 ps, hold -15.75 ps (both modes), 53 slew and 0 capacitance misses
+    eco: setup 0.27 ps, hold -15.75 ps (both modes), 53 slew and 0 capacitance misses
+    eco: setup 0.27 ps, hold 3.01 ps (both modes), 53 slew and 0 capacitance misses
+    eco: 256 hold cells moved beside their loads
+    eco: clknet_leaf_8_clock_tap_2_clk_regs (69.0 ps at the typical corner, 67.9 ps at
+         its driver) driver clkbuf_leaf_8_clock_tap_2_clk_regs upsized from
+         BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+    eco: round1, route 1 ended without a status (child process exited abnormally);
+         freeing the pins in its log
+    eco: net16002 loses its wires after DRT-1231 at sample_buf.combine_data\[487\]$_DFFE_PP_/SE
+    eco: round1, route 2: routed
+    eco: after has 0 clock nets with pins over 55 ps at the typical corner
+    eco: setup -0.68 ps, hold 1.81 ps (both modes), 39 slew and 0 capacitance misses
+
+The first three lines are the round's own view (repair_design on the
+extracted wires with ``scan_en`` free, then setup, then hold); the last
+is the next extraction of the rerouted block. Against ``full-7``'s first
+round (setup -184.01 ps and hold -83.01 ps once extracted), the round now
+keeps its own figures within 1 ps of setup and 1.2 ps of hold. The 39 slew
+misses left are 10 scan-enable pins and 29 data pins, the worst 355.9 ps,
+on the nets of one group of cells (``_127074_`` to ``_127105_``). One round
+does not close the block; ``make signoff`` runs two (``ECO_ROUNDS``).
+DRT-1231 stopped the router's first try again on a scan-enable pin of an
+untouched register; its cause is still not found.

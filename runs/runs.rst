@@ -432,6 +432,17 @@ figure.
      - \-
      - 0 router after 19 iterations (39.7 min)
      - \-
+   * - eco-centre
+     - stage eco of commit ``cfa00bc`` (no long-net buffers, clock drivers
+       upsized where their load sets the slew), one round, on
+       ``centre-1-route``'s database, 4 threads
+     - one eco round, routed, extracted
+     - -0.68 extracted after the round (-36.80 before)
+     - \-
+     - +1.81 extracted after the round (-15.75 before)
+     - \-
+     - 0 router on the second try (DRT-1231 on the first)
+     - \-
    * - views-1
      - hand-off views and the own checks on the final database of
        ``full-2`` (2 threads)
