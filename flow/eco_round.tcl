@@ -326,13 +326,15 @@ proc box_centre {box} {
 # Setup goes before hold: on full-2's routed block, setup repair after hold
 # (sizes and threshold swaps) took hold from +0.01 back to -51.5 ps, while
 # hold repair keeps the setup slack that it finds.
-# Setup repair does not clone gates here. A clone's output net has no wire
-# until it is routed and extracted (EST-0027), like the long-net buffers
-# above: in run full-8 the cut's first round cloned one driver and read
-# +1.06 ps, and once rerouted the clone (a BUFx4 for far loads) took
-# 177.6 ps at SS and setup read -68.66 ps, against -28.83 ps before the
-# round. Sizing, threshold swaps and pin swaps keep the wires as routed.
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
+# Setup repair neither clones gates nor buffers here. A new cell's output
+# net has no wire until it is routed and extracted (EST-0027), like the
+# long-net buffers above: in run full-8 the cut's first round cloned one
+# driver and read +1.06 ps, and once rerouted the clone (a BUFx4 for far
+# loads) took 177.6 ps at SS and setup read -68.66 ps, against -28.83 ps
+# before the round. The second round's setup repair then stopped the
+# session with signal 11 in the rebuffering (rsz::Resizer::stitchTrees).
+# Sizing, threshold swaps and pin swaps keep the wires as routed.
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_buffering
 routed_slack
 # Hold repair puts each delay cell halfway between the driver and the
 # load, and times the cell's new nets without wire. In eco-1 such cells drove
