@@ -443,6 +443,32 @@ figure.
      - \-
      - 0 router on the second try (DRT-1231 on the first)
      - \-
+   * - full-8
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at
+       commit ``cfa00bc``, both revisions side by side (base 8 threads, cut
+       7); the machine was replaced during the base's sign-off
+     - base: second eco round; cut: first eco round (the second stopped)
+     - base: +0.51 after the tree; -35.2 on the global routes before
+       repair, +14.3 after one pass; -21.03 extracted; -1.70 after the
+       first round. Cut: +0.22; -32.5, +13.4; -28.83; -68.66 after the
+       first round
+     - \-
+     - base: -0.45, -9.49, -14.46 extracted, +1.57 after the first round.
+       Cut: -0.65, -8.04, -38.04, +2.13
+     - 0 (both)
+     - base: 1 router marker (M3 spacing to VSS, north edge); cut: 0
+     - base 29,792, cut 29,612 after global route
+   * - cut-probe
+     - stage eco of commit ``b607575`` (setup repair without clones or
+       buffers), one round on ``full-8``'s cut after its first round, by
+       hand, 7 threads
+     - hold repair (3 cells), routing; no result (machine replaced)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - views-1
      - hand-off views and the own checks on the final database of
        ``full-2`` (2 threads)
@@ -592,4 +618,4 @@ on the global routes", "Global route: time and the crossing over the
 sample macros", "The cut outline, and the parser's coefficient pins",
 "The second clean pass (full-5)", "Setup on the global routes of the
 16.75 um outline: detours and layers" and "The third clean pass
-(full-7)".
+(full-7)" and "The fourth clean pass, both revisions (full-8)".
