@@ -10,89 +10,66 @@ block in ASAP7 with ten `fakeram_256x128` macros, to be closed at
 933 MHz (1,072 ps). It comes in two revisions from the same RTL: the base,
 and the cut, whose north edge lies 7.29 um further south.
 
-![base](runs/layout_full7.png)
+![base](runs/layout_full9.png)
 
-The base, routed (run `full-7`, commit `7588b57`): the three coefficient
-pairs with 10 um channels, then the four sample macros as two facing pairs.
+The base, routed (run `full-9`, commit `b607575`): the three coefficient
+pairs with 10 um channels, then the four sample macros facing one middle
+channel and the two ends.
 
-![cut](runs/layout_cut1.png)
+![cut](runs/layout_cut_full9.png)
 
-The cut's outline, macros and grid after its global route (run `cut-1`,
-commit `7588b57`); the cut has not been routed in detail.
+The cut, routed (run `full-9`, commit `b607575`): the same macros and pins,
+with the north edge 7.29 um further south.
 
 ## Status
 
 **The design is not signed off, and release 1.0 has not been made.**
-Neither revision passes `signoff`. The figures below are from run `full-7`
-(`make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit
-`7588b57`, record "The third clean pass (full-7)") unless another run is
-named. Run `cut-1` is the cut of commit `7588b57` to the global route;
-`gr-crit30` and `gr-res` are stage groute of commit `b921e7f` on
-`full-7`'s tree, and `centre-1` is the flow of commit `061d69d` with the
-sample macros facing the middle, to the global route. `full-5` is the
-flow of commit `0de20a5` on the earlier outline with a 10 um north band.
-Older runs name their commits in the run table under `runs/`.
+The figures below are from run `full-9`: `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder at commit `b607575`,
+both revisions side by side (base 8 threads, cut 7), 4 h 25 min for both
+with the views and the own checks, peak 29.9 GB (record "The fifth clean
+pass, both revisions (full-9)"). `runs/signoff.csv` is recorded from it.
+Commits after `b607575` change documents and records only. Older runs
+name their commits in the run table under `runs/`.
 
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
 
-Base, run `full-7`: `make signoff` took 4 h 21 min at 8 threads and ends
-in SIGNOFF FAIL with 24 checks passing. Closed on that layout: hold
-(+2.87 ps at FF), clock slew (49.6 ps at TT), routing, DRC and LVS with no
-marker, IR drop (1.35%), power (89.2 mW), the logic checks, gate
-simulation, and the own scan-shift and reset simulations of the final
-netlist. Open, each in `signoff/pending` or below:
+Base: SIGNOFF FAIL, 24 checks passing. What fails:
 
-- setup, -114.6 ps at SS on 11 endpoints (TNS -0.33 ns): the routes
-  entered detailed routing at -29.7 ps, and stage eco's long-net buffers,
-  timed without wire, then made it worse (-184.0 ps after the first round);
-- the port registers' window, one register 129.9 ps late at SS against
-  53.6 ps, behind a clock-net split that stage eco made for clock slew;
-- slew, 103 pins over 320 ps at SS (worst 654.5 ps), on long nets across
-  the back-to-back sample macros;
-- the own floorplan check on the final database (mean density outside
-  the channels 61.5% against 60%) and the own clock-spread report (the
-  same port register).
+- setup, -1.1 ps at SS on 3 of 36,793 endpoints (listed in
+  `signoff/pending`);
+- slew, 1 pin over 320 ps at SS (328.9 ps) and 13 at FF (327.1 ps), the
+  loads of one BUFx24 at the west end of a 55 um strip of 62 loads along
+  the south edge (listed in `signoff/pending`);
+- `clocks`, only because `signoff/pending` still listed the port-register
+  window, which now holds (27.5 ps against 53.6 ps); the row has been
+  removed after the run;
+- the own floorplan check on the final database: mean density outside
+  the channels 60.3% against 60%.
 
-`full-5`, on the 10 um outline, had met setup (+0.3 ps) with one eco
-round and no long-net buffers, and missed hold by 1.6 ps.
+Closed on the base's layout: hold (+1.49 ps at FF, +13.4 ps at SS), clock
+slew (52.7 ps at TT), the port registers' window, routing, DRC and LVS with
+no marker, IR drop (1.29%), power (88.5 mW), the logic checks, gate
+simulation, and the own placement, scan-shift and reset checks of the
+final netlist.
 
-Since `full-7` the flow has two changes, each judged at the global route,
-and together routed in detail once by hand:
+Cut: SIGNOFF FAIL, 26 checks passing. What fails: setup, -0.3 ps at SS on
+1 of 36,759 endpoints, and slew, 4 output port buffers over 320 ps at SS
+(worst 339.5 ps), both now listed in `signoff/pending`; and the own
+floorplan check, one 10 um bin at 87% against 85%. The pin comparison of
+the two final databases passes (210 north pins moved -7.29 um with the
+edge, 862 in place), and signoff's `frozen` and `equiv` checks pass.
 
-- Stage groute routes resistance-aware (critical nets on M4 to M7). On
-  `full-7`'s tree the global routes read -43.5 ps before repair instead of
-  -387.1 ps, and +15.1 ps after one pass instead of -29.7 ps after five
-  (`gr-res`).
-- The sample macros face one middle channel and the two ends
-  (`SAMPLE_MACROS = centre`), instead of two facing pairs with the middle
-  macros back to back. The global route had 14 overflowing regions after
-  five rounds instead of 504 and took 8.3 minutes, and setup was +15.1 ps
-  after one pass (`centre-1`). Routed in detail by hand (probe
-  `centre-1-route`, 39.7 minutes at 10 threads, no violation left,
-  1,007.0 mm) and extracted, it reads setup -36.8 ps, hold -15.8 ps and 396
-  slew misses before stage eco, against -61.6 ps, -15.8 ps and 367 for
-  `full-7`.
-
-Stage cts now repairs hold to a margin of 0 ps, where 0.010 ps stood
-(meant as 10 ps). Stage eco's clock-net splits and long-net buffers, which
-made `full-7`'s setup miss and its late port register, are unchanged.
-
-Cut: run `cut-1` reached the global route with 0 overflow, -129.1 ps
-before repair and +16.9 ps after two passes, and its floorplan check
-passes (55.5%, worst bin 76%). It has not been routed, extracted or
-signed off, so its pins have not been compared on final databases (CI
-compares them on the floorplans). `make signoff` now builds both revisions
-side by side, with one detailed router at a time; that has not been run or
-timed.
-
-The hand-off views were built for `full-7` (base). None has been built for
-the cut.
+Both revisions came to within 1.1 ps of setup from the extracted routes'
+-21.0 and -28.8 ps in two eco rounds; each second round read above zero in
+its own view and lost it once its nets were rerouted. The hand-off views
+of both revisions were written by `make signoff` in `full-9`.
 
 `make ci` passed from a fresh clone with an empty home folder at commit
-`0f4e2e4` (981 s), with one own-check finding open and listed in
-`signoff/pending`: a 10 um bin at 87% in CI's placement without timing,
-most of it the first coefficient pair's channel.
+`93cd0df` (CI rehearsal, about 13 min), with one own-check finding open
+and listed in `signoff/pending`: a 10 um bin at 87% in CI's placement
+without timing, most of it the first coefficient pair's channel.
 
 ### RTL freeze
 
@@ -121,33 +98,33 @@ Each figure names its run; the runs' commits are given under Status.
 
 | target | specification | base | cut | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -114.6 ps at sign-off, TNS -0.33 ns (`full-7`); +37.6 ps after placement, -8.27 ps after the tree, -29.7 ps on the global routes after repair, -61.6 ps extracted; +15.1 ps on the global routes with resistance-aware routing (`gr-res`) and with the sample macros facing the middle (`centre-1`); +0.3 ps at sign-off on the 10 um outline (`full-5`) | +16.9 ps on the global routes after repair (`cut-1`) | open |
-| hold at FF and SS | >= 0 | +2.87 ps at FF, +5.5 ps at SS (`full-7`) | -16.3 ps on the global routes, before eco (`cut-1`) | met (base) |
-| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; both clocks timed at every corner at sign-off (`full-7`) | in the SDC | met (base) |
-| scan shift | 10 ns | mode `shift`: setup +4,411 ps at SS, hold as in `func`; own shift simulation through the 4 chains (5,815, 5,816, 5,816, 136 flops) of the final netlist passes (`full-7`) | chains of the same lengths (`cut-1`, floorplan check) | met (base) |
-| port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; port paths pass at every corner (`full-7`) | in the SDC | met (base) |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -1.1 ps on 3 endpoints at sign-off; -35.2 ps on the global routes before repair, +14.3 ps after one pass, -21.03 ps extracted (`full-9`); -114.6 ps in `full-7` | -0.3 ps on 1 endpoint at sign-off; -32.5 / +13.4 ps on the global routes, -28.83 ps extracted (`full-9`) | open |
+| hold at FF and SS | >= 0 | +1.49 ps at FF, +13.4 ps at SS (`full-9`) | +3.02 ps at FF, +13.7 ps at SS (`full-9`) | met |
+| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; both clocks timed at every corner at sign-off (`full-9`) | the same (`full-9`) | met |
+| scan shift | 10 ns | mode `shift`: setup +4,416 ps at SS; own shift simulation through the 4 chains (5,815, 5,816, 5,816, 136 flops) of the final netlist passes (`full-9`) | +4,434 ps; own shift simulation passes (`full-9`) | met |
+| port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; port paths pass at every corner; least input setup 0.8 ps (loop filter), least input hold 1.5 ps (parser coefficients) (`full-9`) | least input setup 25.9 ps, least input hold 3.5 ps (`full-9`) | met |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | same RTL | met |
 | neighbor read-back | <= 9 cycles | 9 (bench `latency`) | same RTL | met |
 | dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair (bench `latency`) | same RTL | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (`full-7`) | same RTL | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; survivors listed with their tests or reasons in the verification plan (`mutants-2`, `full-7`) | same RTL | met |
-| utilization at RTL freeze | 50% base, 55.5% cut | 50.0% at the floorplan | 55.6% at the floorplan, 55.5% placed (`cut-1`) | met |
-| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 61.5% mean on the final database (`full-7`); 56.3% mean, worst bin 66% after placement (`centre-1`); CI's placement without timing 58.8% mean and one bin at 87%, mostly the first coefficient channel (CI rehearsal at `769c40c`, listed in `signoff/pending`) | 63.7% mean (not held), worst bin 76% (`cut-1`) | open (base) |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (`full-9`) | same RTL (`full-9`) | met |
+| mutants | 85% of 30, 70% of 20 | 90% and 80%; survivors listed with their tests or reasons in the verification plan (`full-9`) | same RTL (`full-9`) | met |
+| utilization at RTL freeze | 50% base, 55.5% cut | 50.0% at the floorplan, 54.4% placed | 55.6% at the floorplan, 59.8% placed (`full-9`) | met |
+| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 60.3% mean, worst bin 76% on the final database (`full-9`); CI's placement without timing: one bin at 87%, mostly the first coefficient channel (listed in `signoff/pending`) | 67.3% mean (not held), one bin at 87% at (221.08, 71.08) (`full-9`) | open |
 | outline | strip of about 5:1 | 3.74:1, core 399.60 x 106.92 um | 4.01:1, core 399.60 x 99.63 um | deviation |
-| die area | goal <= 43,870 um2 (cut: its own 40,896 um2) | 43,824 um2 (`full-7`) | 40,895 um2 (floorplan) | met |
-| signal layers | M1 to M7 | routed on M2 to M7 (`full-7`) | not routed | met (base) |
-| routing congestion | no overflow | 0 at the end of the rounds (4 regions at round 40, 35 min); 0 after fewer than 15 rounds (8.3 min) in `centre-1`; final DEF peaks at 66.2% horizontal and 55.5% vertical in 5 um bins (`full-7`) | 0 after 35 to 40 rounds (17.7 min, `cut-1`) | met |
-| SLVT share | <= 28% of cells | 0.7% (829 of 113,681 cells) in the final database (`full-7`) | 0% after placement (`cut-1`) | met |
-| static IR drop | <= 3% a rail | 1.35% (9.47 mV) at sign-off (`full-7`) | not run | met (base) |
-| DRC, LVS, routing | clean | no marker at sign-off (`full-7`) | not run | met (base) |
-| slew | <= 320 ps (Liberty) | 103 pins over at SS, worst 654.5 ps (`full-7`) | not run | open |
+| die area | goal <= 43,870 um2 (cut: its own 40,896 um2) | 43,824 um2 (`full-9`) | 40,895 um2 (`full-9`) | met |
+| signal layers | M1 to M7 | routed on M2 to M7 (`full-9`) | routed on M2 to M7 (`full-9`) | met |
+| routing congestion | no overflow | 0 (`full-9`); final DEF peaks at 60.0% horizontal and 52.5% vertical in 5 um bins | 0 (`full-9`) | met |
+| SLVT share | <= 28% of cells | 0.5% (512 of 113,347 cells) in the final database (`full-9`) | 0.5% (555 of 112,088) (`full-9`) | met |
+| static IR drop | <= 3% a rail | 1.29% (9.04 mV) at sign-off (`full-9`) | 1.33% (9.30 mV) (`full-9`) | met |
+| DRC, LVS, routing | clean | no marker at sign-off (`full-9`); one M3 marker after stage route, cleared by stage eco | no marker at sign-off (`full-9`) | met |
+| slew | <= 320 ps (Liberty) | 1 pin over at SS (328.9 ps), 13 at FF (327.1 ps) (`full-9`) | 4 pins over at SS, worst 339.5 ps (`full-9`) | open |
 | cells | about 50,000 (estimate) | 106,900 after synthesis | the same netlist | deviation |
-| port registers | within 5% (53.6 ps) of the mean | 129.9 ps at SS on 1 of 1,201 (`full-7`) | not run | open |
-| clock slew | <= 60 ps at TT | 49.6 ps (`full-7`) | not run | met (base) |
-| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist (`full-7`) | not run | met (base) |
-| make signoff time | about 5 h (base), about 7 h (both) | 4 h 21 min at 8 threads (`full-7`) | both side by side not run | open |
-| pins of the cut | west, east and south pins exactly, north pins at their x | - | compared on the floorplans in CI; not on final databases | open |
-| sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL, 24 checks pass; slack (setup), clocks (port registers) and electrical (slew) miss (`full-7`) | not run | open |
+| port registers | within 5% (53.6 ps) of the mean | 27.5 ps (`full-9`) | 16.3 ps (`full-9`) | met |
+| clock slew | <= 60 ps at TT | 52.7 ps (`full-9`) | 43.9 ps (`full-9`) | met |
+| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist (`full-9`) | all pass; `equiv` against the base's synthesized netlist (`full-9`) | met |
+| make signoff time | about 5 h (base), about 7 h (both) | 4 h 25 min for both revisions side by side, views and own checks included (`full-9`) | (both) | met |
+| pins of the cut | west, east and south pins exactly, north pins at their x | - | own comparison of the final databases passes: 862 in place, 210 north pins moved -7.29 um with the edge (`full-9`) | met |
+| sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL, 24 checks pass; slack and electrical open, clocks failed on a stale pending row (`full-9`) | SIGNOFF FAIL, 26 checks pass; slack and electrical (`full-9`) | open |
 
 ### Known weaknesses
 
