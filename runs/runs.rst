@@ -458,6 +458,16 @@ figure.
      - 0 (both)
      - base: 1 router marker (M3 spacing to VSS, north edge); cut: 0
      - base 29,792, cut 29,612 after global route
+   * - full-9
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at
+       commit ``b607575``, both revisions (base 8 threads, cut 7), 4 h 25 min
+     - sign-off, both (SIGNOFF FAIL: base 24 pass, cut 26 pass)
+     - base -21.03 extracted, -1.1 at sign-off; cut -28.83, -0.3
+     - base -1.4 at sign-off
+     - base +1.49, cut +3.02 at sign-off
+     - 0 (both)
+     - 0 at sign-off (both)
+     - base 15,590, cut 15,416 at sign-off
    * - cut-probe
      - stage eco of commit ``b607575`` (setup repair without clones or
        buffers), one round on ``full-8``'s cut after its first round, by
@@ -618,4 +628,4 @@ on the global routes", "Global route: time and the crossing over the
 sample macros", "The cut outline, and the parser's coefficient pins",
 "The second clean pass (full-5)", "Setup on the global routes of the
 16.75 um outline: detours and layers" and "The third clean pass
-(full-7)" and "The fourth clean pass, both revisions (full-8)".
+(full-7)" "The fourth clean pass, both revisions (full-8)" and "The fifth clean pass, both revisions (full-9)".
