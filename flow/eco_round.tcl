@@ -308,7 +308,10 @@ remove_fillers
 routing_layers
 global_route -start_incremental
 scan_en_free
-repair_design
+# Sizing moves pins and the router then takes new tracks, so repair aims
+# ECO_SLEW_MARGIN percent under the limit: on full-9 the same pins stood
+# over it after both rounds.
+repair_design -slew_margin [setting ECO_SLEW_MARGIN 5]
 routed_slack
 
 # LONG NETS
@@ -334,7 +337,12 @@ proc box_centre {box} {
 # before the round. The second round's setup repair then stopped the
 # session with signal 11 in the rebuffering (rsz::Resizer::stitchTrees).
 # Sizing, threshold swaps and pin swaps keep the wires as routed.
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_buffering
+# They still move pins and change loads, and the rerouted nets then read
+# worse than the round's own view: on full-9 the base's rounds read +0.07
+# and +0.02 ps and -1.70 and -1.1 ps once rerouted, and the cut's second
+# round +1.04 and -0.3 ps. Repair aims ECO_SETUP_MARGIN ps above zero for
+# that loss, in the libraries' unit.
+repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 5] -skip_gate_cloning -skip_buffering
 routed_slack
 # Hold repair puts each delay cell halfway between the driver and the
 # load, and times the cell's new nets without wire. In eco-1 such cells drove
