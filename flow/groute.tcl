@@ -9,6 +9,41 @@ set_dont_use $dont_use
 set out $build/groute
 file mkdir $out
 
+# FANOUT AND PORT DRIVERS
+# On full-9's base, one BUFx24 from stage place drove 62 AO21 and NOR2
+# loads in a 55 um strip along the south edge (net11002), and signoff read
+# 13 of them at 322 to 327 ps at FF, where the largest buffer was already in
+# place and stage eco can only size. Repair here holds each signal net to
+# GROUTE_MAX_FANOUT loads, so that such a strip is split into groups with a
+# buffer each before routing; the clock nets are left to the tree.
+# In the cut of full-9, four output port buffers (BUFx2 of buffer_ports,
+# worst output852/Y at 339.5 ps at SS) drove their ports over the limit
+# in both eco rounds. Each output buffer drives the wire to the edge and
+# the SoC's 4 fF, and takes BUFx4 here, half the drive resistance. The
+# swap comes before any parasitics are estimated: made inside the repair's
+# incremental routes (full-10's first try), it left the estimator in a
+# state that stopped repair_design with EST-0104.
+set_max_fanout [setting GROUTE_MAX_FANOUT 40] [current_design]
+proc size_port_drivers {} {
+  set sized 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+        replace_cell [$inst getName] BUFx4_ASAP7_75t_R
+        incr sized
+      }
+    }
+  }
+  puts "groute: $sized output port buffers sized to BUFx4"
+}
+size_port_drivers
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 routing_layers
 # A few overflowing edges may be left after the last round. The detailed
@@ -106,34 +141,6 @@ set margin [setting GROUTE_SETUP_MARGIN 15]
 # 25% over the limit that repair had met on the global routes, so repair
 # here aims at the limit less GROUTE_SLEW_MARGIN percent.
 set slew_margin [setting GROUTE_SLEW_MARGIN 20]
-# FANOUT AND PORT DRIVERS
-# On full-9's base, one BUFx24 from stage place drove 62 AO21 and NOR2
-# loads in a 55 um strip along the south edge (net11002), and signoff read
-# 13 of them at 322 to 327 ps at FF, where the largest buffer was already in
-# place and stage eco can only size. Repair here holds each signal net to
-# GROUTE_MAX_FANOUT loads, so that such a strip is split into groups with a
-# buffer each before routing; the clock nets are left to the tree.
-# In the cut of full-9, four output port buffers (BUFx2 of buffer_ports,
-# worst output852/Y at 339.5 ps at SS) drove their ports over the limit
-# in both eco rounds. Each output buffer drives the wire to the edge and
-# the SoC's 4 fF, and takes BUFx4 here, half the drive resistance.
-set_max_fanout [setting GROUTE_MAX_FANOUT 40] [current_design]
-proc size_port_drivers {} {
-  set sized 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
-        replace_cell [$inst getName] BUFx4_ASAP7_75t_R
-        incr sized
-      }
-    }
-  }
-  puts "groute: $sized output port buffers sized to BUFx4"
-}
 proc repair_electrical {slew_margin} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $slew_margin
@@ -146,9 +153,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     write_db $out/pass_$pass.odb
   }
   global_route -start_incremental
-  if {$pass == 1} {
-    size_port_drivers
-  }
   repair_electrical $slew_margin
   repair_timing -setup -setup_margin $margin
   detailed_placement
