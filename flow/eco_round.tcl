@@ -330,8 +330,8 @@ proc box_centre {box} {
 # (sizes and threshold swaps) took hold from +0.01 back to -51.5 ps, while
 # hold repair keeps the setup slack that it finds.
 # Setup repair neither clones gates, nor buffers, nor removes buffers
-# here. A new cell's output net has no wire until it is routed and extracted (EST-0027), like the
-# long-net buffers above: in run full-8 the cut's first round cloned one
+# here. A new cell's output net has no wire until it is routed and
+# extracted (EST-0027), like the long-net buffers above: in run full-8 the cut's first round cloned one
 # driver and read +1.06 ps, and once rerouted the clone (a BUFx4 for far
 # loads) took 177.6 ps at SS and setup read -68.66 ps, against -28.83 ps
 # before the round. The second round's setup repair then stopped the

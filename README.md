@@ -128,21 +128,30 @@ Each figure names its run; the runs' commits are given under Status.
 
 ### Known weaknesses
 
-- Stage eco's clock-net splits and long-net buffers undo the round that
-  makes them: in `full-7` round 1 read setup +0.67 ps and hold +3.01 ps
-  in its own view and -184.0 and -83.0 ps once routed and extracted. The
-  split hangs a clock gate behind a far buffer, and the long-net buffer
-  leaves the long wire in place; both are timed without wire until the
-  next round.
-- Stage eco's router can stop on a pin with no access point (DRT-1231),
-  on a net next to the cells that the round moved (`full-7`:
-  `scoreboard.busy_row[785]/SE`). Each try has a session of its own and
-  the named pins lose their nets' wires before the next one; the cause was
-  not found.
-- The repair on the global routes reads its own margin (+15 ps) in every
-  pass while the routes after the pass read -40 to -78 ps (`full-7`); why
-  its view differs was not found.
-- A full detailed route of the base peaks at 33.8 GB (`full-7`), so the
+- Stage eco times the nets that a round changes without wire until the
+  next round has rerouted and extracted them, so each round's own view
+  reads better than the routes that follow: in `full-10` the cut's first
+  round read setup +5.07 ps in its own view and -7.10 ps once rerouted
+  (553 nets); in `full-9` the base's second round read +0.02 ps and
+  signoff -1.1 ps. The rounds aim 5 ps above zero since `full-10`.
+- Stage eco's router stops on a pin with no access point (DRT-1231) on
+  nets next to the cells that a round moved, and each such try costs
+  about ten minutes: in `full-10` the base's first round needed three
+  tries (`coef_buf.copies[186]/SE`, `scoreboard.busy_row[2179]/SE`) and
+  the cut's two (`transform_queue.entry[7].value[22]/D`). Each try has a
+  session of its own and the named pins lose their nets' wires before the
+  next one; the cause was not found.
+- Stage route leaves a few M3 spacing markers between signal wires and
+  `VSS` (1 in the base and 5 in the cut in `full-10`), which stage eco's
+  routes have cleared so far; the grid's stacks there were not changed.
+- The repair on the global routes meets its own margin (+14.0 ps in the
+  base's first pass of `full-10`) while the same design reads -35.74 ps
+  once detailed-routed and extracted; why the two views differ was not
+  found.
+- The base's mean density outside the channels is over the 60% that the
+  floorplan plan holds it to on the final database (60.3% in `full-9`),
+  from the cells that repair, the tree and eco add after placement.
+- A full detailed route of the base peaks at 32.3 GB (`full-10`), so the
   routers of the two revisions take turns on the 47 GB machine.
 - The flow's figures between the tree and detailed routing are estimates.
 
