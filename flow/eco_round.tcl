@@ -329,22 +329,22 @@ proc box_centre {box} {
 # Setup goes before hold: on full-2's routed block, setup repair after hold
 # (sizes and threshold swaps) took hold from +0.01 back to -51.5 ps, while
 # hold repair keeps the setup slack that it finds.
-# Setup repair neither clones gates, nor buffers, nor removes buffers
-# here. A new cell's output net has no wire until it is routed and
-# extracted (EST-0027), like the long-net buffers above: in run full-8 the cut's first round cloned one
-# driver and read +1.06 ps, and once rerouted the clone (a BUFx4 for far
-# loads) took 177.6 ps at SS and setup read -68.66 ps, against -28.83 ps
-# before the round. The second round's setup repair then stopped the
-# session with signal 11 in the rebuffering (rsz::Resizer::stitchTrees).
-# Sizing, threshold swaps and pin swaps keep the wires as routed.
-# They still move pins and change loads, and the rerouted nets then read
-# worse than the round's own view: on full-9 the base's rounds read +0.07
-# and +0.02 ps and -1.70 and -1.1 ps once rerouted, and the cut's second
-# round +1.04 and -0.3 ps. Repair aims ECO_SETUP_MARGIN ps above zero for
-# that loss, in the libraries' unit. Nor does it remove buffers: that
-# joins two routed nets into one without wire, and in full-10 the base's
-# second round stopped in that move (RSZ-0074: no tree from the global
-# routes for net18810, driven by fanout18811, found route to 1 pin of 40).
+# Setup repair neither clones gates, nor buffers, nor removes buffers here.
+# A new cell's output net has no wire until it is routed and extracted
+# (EST-0027), like the long-net buffers above: in run full-8 the cut's first
+# round cloned one driver and read +1.06 ps, and once rerouted the clone (a
+# BUFx4 for far loads) took 177.6 ps at SS and setup read -68.66 ps, against
+# -28.83 ps before the round. The second round's setup repair then stopped
+# the session with signal 11 in the rebuffering (rsz::Resizer::stitchTrees).
+# Sizing, threshold swaps and pin swaps keep the wires as routed. They still
+# move pins and change loads, and the rerouted nets then read worse than the
+# round's own view: on full-9 the base's rounds read +0.07 and +0.02 ps and
+# -1.70 and -1.1 ps once rerouted, and the cut's second round +1.04 and -0.3
+# ps. Repair aims ECO_SETUP_MARGIN ps above zero for that loss, in the
+# libraries' unit. Nor does it remove buffers: that joins two routed nets
+# into one without wire, and in full-10 the base's second round stopped in
+# that move (RSZ-0074: no tree from the global routes for net18810, driven
+# by fanout18811, found route to 1 pin of 40).
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 5] -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal
 routed_slack
