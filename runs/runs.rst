@@ -468,6 +468,29 @@ figure.
      - 0 (both)
      - 0 at sign-off (both)
      - base 15,590, cut 15,416 at sign-off
+   * - full-10
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at
+       commit ``7f8910f`` (fanout limit and port buffers in groute, eco
+       margins), stopped in groute with EST-0104 and resumed in the same
+       build folder at ``02e0e17``; both revisions
+     - base: eco round 2 stopped (RSZ-0074); cut: sign-off
+     - base -35.74 extracted, -1.59 after round 1; cut -32.57, -4.42 after
+       round 2
+     - \-
+     - base +2.98, cut +3.00 after the rounds
+     - 0 (both)
+     - route: base 1, cut 5 M3 markers
+     - \-
+   * - base-r2
+     - round 2 of stage eco by hand with ``-skip_buffer_removal`` (commit
+       ``9268a08``) on ``full-10``'s base after round 1
+     - eco round 2, rerouted and extracted
+     - +5.11 own view, +1.73 rerouted
+     - \-
+     - +3.01
+     - \-
+     - \-
+     - \-
    * - cut-probe
      - stage eco of commit ``b607575`` (setup repair without clones or
        buffers), one round on ``full-8``'s cut after its first round, by
@@ -628,4 +651,5 @@ on the global routes", "Global route: time and the crossing over the
 sample macros", "The cut outline, and the parser's coefficient pins",
 "The second clean pass (full-5)", "Setup on the global routes of the
 16.75 um outline: detours and layers" and "The third clean pass
-(full-7)" "The fourth clean pass, both revisions (full-8)" and "The fifth clean pass, both revisions (full-9)".
+(full-7)" "The fourth clean pass, both revisions (full-8)" "The fifth clean pass, both revisions (full-9)" and "The sixth clean
+pass, both revisions (full-10)".

@@ -24,13 +24,17 @@ with the north edge 7.29 um further south.
 ## Status
 
 **The design is not signed off, and release 1.0 has not been made.**
-The figures below are from run `full-9`: `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder at commit `b607575`,
-both revisions side by side (base 8 threads, cut 7), 4 h 25 min for both
-with the views and the own checks, peak 29.9 GB (record "The fifth clean
-pass, both revisions (full-9)"). `runs/signoff.csv` is recorded from it.
-Commits after `b607575` change documents and records only. Older runs
-name their commits in the run table under `runs/`.
+The verdicts below and the targets table are from run `full-9`: `make
+signoff SIGNOFF_ARGS=--record` from an empty build folder at commit
+`b607575`, both revisions side by side (base 8 threads, cut 7), 4 h 25 min
+for both with the views and the own checks, peak 29.9 GB (record "The
+fifth clean pass, both revisions (full-9)"). It is the last run that took
+both revisions through sign-off, and `runs/signoff.csv` is recorded from
+it. Run `full-10` (commits `7f8910f` and `02e0e17`) tried the fixes for
+`full-9`'s misses; what it showed is under "Run full-10" below. The flow
+at commit `9268a08` and after, which changes stage eco's setup repair, has
+not been run end to end. Older runs name their commits in the run table
+under `runs/`.
 
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
@@ -66,10 +70,40 @@ Both revisions came to within 1.1 ps of setup from the extracted routes'
 its own view and lost it once its nets were rerouted. The hand-off views
 of both revisions were written by `make signoff` in `full-9`.
 
+### Run full-10
+
+`full-10` is `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an
+empty build folder, with three fixes (record "The sixth clean pass, both
+revisions (full-10)"): stage groute holds signal nets to 40 loads and sizes
+every output port buffer to `BUFx4`, and stage eco repairs setup 5 ps and
+slew 5% beyond the limits. Its first try (`7f8910f`) stopped in stage
+groute with EST-0104; `02e0e17` moved the port-buffer sizing ahead of the
+estimates, and the run went on from stage groute in the same build folder.
+
+- Cut: SIGNOFF FAIL, 25 checks passing. Slew is closed: no pin over the
+  limit at any corner, so `electrical` failed only on the pending row of
+  `full-9`, which is now removed. Setup is -4.4 ps at SS on 20 of 36,759
+  endpoints (TNS -36.1 ps): the second eco round read +6.90 ps in its own
+  view and lost 11.3 ps once its 42 nets were rerouted, through a long net
+  whose driver it had sized up. `frozen` could not run, since the base
+  has no final database. Hold +3.0 ps at FF, clock slew 44.1 ps at TT, port
+  registers within 17.6 ps, IR drop 1.40%, power 87.1 mW; DRC, LVS and
+  routing pass (the five M3 markers of stage route were cleared by eco).
+- Base: stage eco's second round stopped in its setup repair with
+  RSZ-0074, in the move that removes buffers, so the base has no final
+  database and no sign-off. After round 1 the extracted routes read setup
+  -1.59 ps, hold +2.98 ps and 2 pins at 320.8 ps (stage eco's own
+  extraction at SS). Commit `9268a08` takes buffer removal out of eco's
+  setup repair; round 2 run by hand with it (probe `base-r2`) read +5.11 ps
+  in its own view and +1.73 ps once its 14 nets were rerouted and extracted,
+  hold +3.01 ps, with the same 2 pins at 320.8 and 320.6 ps; it was not
+  taken to the final stage or sign-off.
+
 `make ci` passed from a fresh clone with an empty home folder at commit
-`93cd0df` (CI rehearsal, about 13 min), with one own-check finding open
-and listed in `signoff/pending`: a 10 um bin at 87% in CI's placement
-without timing, most of it the first coefficient pair's channel.
+`02e0e17` (CI rehearsal, 22 min beside `full-10`), with one own-check
+finding open and listed in `signoff/pending`: a 10 um bin at 87% in CI's
+placement without timing, most of it the first coefficient pair's channel.
+Later commits change stage eco and documents, which CI does not run.
 
 ### RTL freeze
 
@@ -98,7 +132,7 @@ Each figure names its run; the runs' commits are given under Status.
 
 | target | specification | base | cut | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -1.1 ps on 3 endpoints at sign-off; -35.2 ps on the global routes before repair, +14.3 ps after one pass, -21.03 ps extracted (`full-9`); -114.6 ps in `full-7` | -0.3 ps on 1 endpoint at sign-off; -32.5 / +13.4 ps on the global routes, -28.83 ps extracted (`full-9`) | open |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | -1.1 ps on 3 endpoints at sign-off; -35.2 ps on the global routes before repair, +14.3 ps after one pass, -21.03 ps extracted (`full-9`); -114.6 ps in `full-7` | -0.3 ps on 1 endpoint at sign-off; -32.5 / +13.4 ps on the global routes, -28.83 ps extracted (`full-9`); -4.4 ps on 20 endpoints at sign-off (`full-10`) | open |
 | hold at FF and SS | >= 0 | +1.49 ps at FF, +13.4 ps at SS (`full-9`) | +3.02 ps at FF, +13.7 ps at SS (`full-9`) | met |
 | AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; both clocks timed at every corner at sign-off (`full-9`) | the same (`full-9`) | met |
 | scan shift | 10 ns | mode `shift`: setup +4,416 ps at SS; own shift simulation through the 4 chains (5,815, 5,816, 5,816, 136 flops) of the final netlist passes (`full-9`) | +4,434 ps; own shift simulation passes (`full-9`) | met |
@@ -109,7 +143,7 @@ Each figure names its run; the runs' commits are given under Status.
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (`full-9`) | same RTL (`full-9`) | met |
 | mutants | 85% of 30, 70% of 20 | 90% and 80%; survivors listed with their tests or reasons in the verification plan (`full-9`) | same RTL (`full-9`) | met |
 | utilization at RTL freeze | 50% base, 55.5% cut | 50.0% at the floorplan, 54.4% placed | 55.6% at the floorplan, 59.8% placed (`full-9`) | met |
-| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 60.3% mean, worst bin 76% on the final database (`full-9`); CI's placement without timing: one bin at 87%, mostly the first coefficient channel (listed in `signoff/pending`) | 67.3% mean (not held), one bin at 87% at (221.08, 71.08) (`full-9`) | open |
+| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 60.3% mean, worst bin 76% on the final database (`full-9`); CI's placement without timing: one bin at 87%, mostly the first coefficient channel (listed in `signoff/pending`) | 67.3% mean (not held), one bin at 87% at (221.08, 71.08) (`full-9`); 67.9%, 88% at the same bin (`full-10`) | open |
 | outline | strip of about 5:1 | 3.74:1, core 399.60 x 106.92 um | 4.01:1, core 399.60 x 99.63 um | deviation |
 | die area | goal <= 43,870 um2 (cut: its own 40,896 um2) | 43,824 um2 (`full-9`) | 40,895 um2 (`full-9`) | met |
 | signal layers | M1 to M7 | routed on M2 to M7 (`full-9`) | routed on M2 to M7 (`full-9`) | met |
@@ -117,14 +151,14 @@ Each figure names its run; the runs' commits are given under Status.
 | SLVT share | <= 28% of cells | 0.5% (512 of 113,347 cells) in the final database (`full-9`) | 0.5% (555 of 112,088) (`full-9`) | met |
 | static IR drop | <= 3% a rail | 1.29% (9.04 mV) at sign-off (`full-9`) | 1.33% (9.30 mV) (`full-9`) | met |
 | DRC, LVS, routing | clean | no marker at sign-off (`full-9`); one M3 marker after stage route, cleared by stage eco | no marker at sign-off (`full-9`) | met |
-| slew | <= 320 ps (Liberty) | 1 pin over at SS (328.9 ps), 13 at FF (327.1 ps) (`full-9`) | 4 pins over at SS, worst 339.5 ps (`full-9`) | open |
+| slew | <= 320 ps (Liberty) | 1 pin over at SS (328.9 ps), 13 at FF (327.1 ps) (`full-9`) | 4 pins over at SS, worst 339.5 ps (`full-9`); none over at any corner (`full-10`) | open (base) |
 | cells | about 50,000 (estimate) | 106,900 after synthesis | the same netlist | deviation |
 | port registers | within 5% (53.6 ps) of the mean | 27.5 ps (`full-9`) | 16.3 ps (`full-9`) | met |
 | clock slew | <= 60 ps at TT | 52.7 ps (`full-9`) | 43.9 ps (`full-9`) | met |
 | logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist (`full-9`) | all pass; `equiv` against the base's synthesized netlist (`full-9`) | met |
 | make signoff time | about 5 h (base), about 7 h (both) | 4 h 25 min for both revisions side by side, views and own checks included (`full-9`) | (both) | met |
 | pins of the cut | west, east and south pins exactly, north pins at their x | - | own comparison of the final databases passes: 862 in place, 210 north pins moved -7.29 um with the edge (`full-9`) | met |
-| sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL, 24 checks pass; slack and electrical open, clocks failed on a stale pending row (`full-9`) | SIGNOFF FAIL, 26 checks pass; slack and electrical (`full-9`) | open |
+| sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL, 24 checks pass; slack and electrical open, clocks failed on a stale pending row (`full-9`) | SIGNOFF FAIL, 26 checks pass; slack and electrical (`full-9`); SIGNOFF FAIL, 25 pass: slack, `electrical` on the stale slew row only, `frozen` without the base's database (`full-10`) | open |
 
 ### Known weaknesses
 
@@ -142,8 +176,9 @@ Each figure names its run; the runs' commits are given under Status.
   session of its own and the named pins lose their nets' wires before the
   next one; the cause was not found.
 - Stage route leaves a few M3 spacing markers between signal wires and
-  `VSS` (1 in the base and 5 in the cut in `full-10`), which stage eco's
-  routes have cleared so far; the grid's stacks there were not changed.
+  `VSS` (1 in the base and 5 in the cut in `full-10`); stage eco's routes
+  cleared them in the base of `full-9` and the cut of `full-10`, and the
+  grid's stacks there were not changed.
 - The repair on the global routes meets its own margin (+14.0 ps in the
   base's first pass of `full-10`) while the same design reads -35.74 ps
   once detailed-routed and extracted; why the two views differ was not
