@@ -60,7 +60,8 @@ final netlist.
 
 Cut: SIGNOFF FAIL, 26 checks passing. What fails: setup, -0.3 ps at SS on
 1 of 36,759 endpoints, and slew, 4 output port buffers over 320 ps at SS
-(worst 339.5 ps), both now listed in `signoff/pending`; and the own
+(worst 339.5 ps), both listed in `signoff/pending` after the run (the
+slew row went again once `full-10` closed slew); and the own
 floorplan check, one 10 um bin at 87% against 85%. The pin comparison of
 the two final databases passes (210 north pins moved -7.29 um with the
 edge, 862 in place), and signoff's `frozen` and `equiv` checks pass.
