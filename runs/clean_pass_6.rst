@@ -231,3 +231,6 @@ loss comes from sizing drivers of long routed nets, whose reroute with
 the larger cell's pins costs more than the drive gains; a next step is to
 keep eco's setup repair off the drivers of long nets, or to judge each
 size change on the rerouted net before keeping it. Neither was tried.
+
+The picture ``runs/layout_cut_full10.png`` is the cut's final DEF of this
+run, drawn by ``scripts/layout_picture.py``.
