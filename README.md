@@ -100,11 +100,11 @@ estimates, and the run went on from stage groute in the same build folder.
   hold +3.01 ps, with the same 2 pins at 320.8 and 320.6 ps; it was not
   taken to the final stage or sign-off.
 
-`make ci` passed from a fresh clone with an empty home folder at commit
-`02e0e17` (CI rehearsal, 22 min beside `full-10`), with one own-check
-finding open and listed in `signoff/pending`: a 10 um bin at 87% in CI's
-placement without timing, most of it the first coefficient pair's channel.
-Later commits change stage eco and documents, which CI does not run.
+`make ci` passed from a fresh clone with an empty home folder at commits
+`02e0e17` (CI rehearsal, 22 min beside `full-10`) and `cb20b9c` (about
+16 min), with one own-check finding open and listed in `signoff/pending`:
+a 10 um bin at 87% in CI's placement without timing, most of it the first
+coefficient pair's channel.
 
 ### RTL freeze
 
