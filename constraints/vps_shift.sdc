@@ -11,9 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high, which selects SI at every scan flop
-# and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the paths from the port to the SE pin of
+# every scan flop and the test enable of every clock gate are timed, with
+# the shift paths from each scan flop to the next and the functional ones.
+# The tester changes it once a shift cycle at most, so it has one cycle.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -51,3 +52,9 @@ port_budget $core 5000 {ps_* tx_* pr_* lf_* rst_n scan_en scan_in[0] scan_in[1] 
 
 # REGISTER PORTS AND CHAIN 3
 port_budget $axi 5000 {axi_* irq rst_axi_n scan_in[3] scan_out[3]}
+
+# SCAN ENABLE
+# scan_en reaches the registers of both clocks, so it has its budget against
+# clk_axi too.
+set_input_delay {*}$axi -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]

@@ -507,13 +507,16 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 # Hold is repaired with scan_en free, so that the shift paths from each
-# scan flop to the next are repaired with the functional ones; setup is
+# scan flop to the next and the scan-enable tree from the port are repaired
+# with the functional ones; setup is
 # repaired in functional mode. Margins are in the libraries' unit, ps.
 # Hold is repaired to zero here: between the tree and the routes it moved
 # by up to 19 ps (full-5: +0.09 ps after the tree, -19.3 ps on the global
 # routes), and stage eco repairs it on extracted parasitics with its own
 # margin. The value 0.010 stood here until full-7, meant as 10 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# As in the shift SDC, scan_en has a budget against clk_axi as well.
+set_input_delay {*}[at_mean_arrival clk_axi] -min 0 -add_delay [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 100
 set_case_analysis 0 [get_ports scan_en]

@@ -41,19 +41,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Hold is judged with scan_en free, which times the shift paths and the
-# functional ones together. Held at 1, scan_en opens every clock gate
-# through its test enable, and OpenSTA then passes no rising edge through the
-# gate, so the gated registers would go untimed in shift; signoff times them.
-# signoff holds scan_en constant in both modes, so the paths that start at
-# the port itself are not timed here either. Setup is judged in functional
-# mode, which has the faster clocks. Slack is in the libraries' unit, ps.
+# Hold is judged with scan_en free, as in the shift SDC, which times the
+# shift paths, the functional ones and the scan-enable tree from the port
+# together. The shift SDC gives scan_en a budget against each clock, so the
+# -min delay against clk_axi is added to the functional SDC's against clk;
+# the case analysis hides it in functional mode. Setup is judged in
+# functional mode, which has the faster clocks. Slack is in the libraries'
+# unit, ps.
+set_input_delay {*}[at_mean_arrival clk_axi] -min 0 -add_delay [get_ports scan_en]
 proc scan_en_free {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
 }
 proc functional {} {
-  unset_path_exceptions -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
 proc routed_slack {} {
