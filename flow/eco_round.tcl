@@ -451,6 +451,80 @@ routed_slack
 # took the round's +0.32 ps to -1.6 ps at sign-off. With 10 ps the round
 # added 615 hold cells and rerouted 1,376 nets, and setup fell to -15.3 ps
 # after routing (probe eco-long), so hold keeps 3 ps.
+# SCAN-ENABLE DELAY
+# repair_timing leaves hold misses at SE pins that the scan-enable tree
+# feeds from the port: at stage cts of full-13 it found 26 such endpoints,
+# worst -10.3 ps at FF on the placement estimate, inserted 4 cells and
+# stopped (RSZ-0066). The misses are at flops of late gated branches that
+# the tree's shortest branch reaches, against the budget's minimum of 0
+# from the mean arrival of clk_axi. Shift mode has about 4.4 ns of setup
+# on these paths and functional mode holds scan_en constant, so the whole
+# tree may start later: while the worst hold slack of the paths from the
+# port is under ECO_SCAN_EN_MARGIN ps, a delay cell goes between the port
+# buffer and the tree, and a BUFx8 after the last one drives the tree, so
+# that each delay cell drives only the short net to the next cell. The
+# cells stand at the port buffer and are legalized with the other new
+# cells; each new net is timed without wire until it is routed, which
+# counts less delay than it will have.
+# The slack is read before the case analysis comes back, which frees the
+# paths found.
+proc scan_en_hold {} {
+  scan_en_free
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "eco: no hold path from scan_en"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  functional
+  return $slack
+}
+proc insert_scan_en_delay {tag index} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} {
+    error "eco: scan_en drives [llength $loads] pins, not one port buffer"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set output [$port_buffer findITerm Y]
+  set next_net [$output getNet]
+  lassign [$port_buffer getLocation] x y
+  set net_in [odb::dbNet_create $block scan_en_delay_${tag}_$index]
+  $output disconnect
+  $output connect $net_in
+  # The first insertion adds the tree's driver too; later ones add a delay
+  # cell ahead of the cells already there.
+  set cells [list [list scan_en_delay_${tag}_$index HB4xp67_ASAP7_75t_R]]
+  if {$index == 0} {
+    lappend cells [list scan_en_drive_$tag BUFx8_ASAP7_75t_R]
+  }
+  set names {}
+  foreach cell $cells {
+    lassign $cell name master_name
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    [$inst findITerm A] connect $net_in
+    if {$cell eq [lindex $cells end]} {
+      [$inst findITerm Y] connect $next_net
+    } else {
+      set net_in [odb::dbNet_create $block ${name}_out]
+      [$inst findITerm Y] connect $net_in
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend names $name
+  }
+  return $names
+}
+set scan_en_margin [setting ECO_SCAN_EN_MARGIN 10]
+set scan_en_slack [scan_en_hold]
+puts [format "eco: worst hold from scan_en %.2f ps" $scan_en_slack]
+for {set index 0} {$scan_en_slack < $scan_en_margin && $index < 6} {incr index} {
+  set cells [insert_scan_en_delay $tag $index]
+  set scan_en_slack [scan_en_hold]
+  puts [format "eco: %s inserted after the scan_en port buffer, worst hold from scan_en %.2f ps" \
+    [join $cells ", "] $scan_en_slack]
+}
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 scan_en_free
 repair_timing -hold -hold_margin 3 -setup_margin [setting ECO_HOLD_SETUP_MARGIN 20] \
