@@ -130,7 +130,8 @@ Ports
    * - ``pr_nbr_rsp_data``
      - out
      - 160
-     - the sixteen 10-bit samples of the block, in raster order
+     - the sixteen 10-bit samples of the block, in raster order, sample i
+       in bits 10i+9 to 10i
    * - ``lf_valid``, ``lf_ready``
      - out, in
      - 1, 1
@@ -138,7 +139,8 @@ Ports
    * - ``lf_data``
      - out
      - 80
-     - eight 10-bit samples, two rows of a block
+     - eight 10-bit samples, two rows of a block, sample i in bits 10i+9
+       to 10i
    * - ``lf_pos``
      - out
      - 12
@@ -183,7 +185,9 @@ Ports
        ``scan_out`` low and scan insertion connects the chains
 
 Parameter ``DESC_DEPTH`` (default 8, accepted 8 to 24) is the depth of each
-of the three descriptor queues. It changes no port.
+of the three descriptor queues. It changes no port. An engine that takes
+nothing lets DESC_DEPTH + 2 records issue ahead of it: its queue, the
+queue's output register and the port register.
 
 Coordinates and block order
 ---------------------------
@@ -242,7 +246,8 @@ The walker rejects a word, sets ``ERR.syntax`` and goes on with the next word
 at the same node, when:
 
 - the type is not 1, 2 or 3, or a CTU word arrives inside a CTU, or a SPLIT
-  or CU word arrives before the first CTU word;
+  or CU word arrives outside a CTU's tree (before the first CTU word, or
+  after a CTU's tree is complete and before the next CTU word);
 - a SPLIT word has a code above 4, or is a quad split below a binary or
   ternary split;
 - the split breaks the VPDU rules of H.266 (a ternary split of a side of
@@ -260,8 +265,9 @@ The walker turns coding units into records, the unit of issue, coefficient
 transfer and reconstruction. A record covers a rectangle of one VPDU and
 carries luma, chroma or both (``comp`` in the descriptor).
 
-- A CU that is wider or taller than 64 is cut into its 64x64 pieces, one
-  record each.
+- A CU that is wider or taller than 64 is cut into its 64x64 pieces, in
+  VPDU order, one record each, or a luma and a chroma record each for an
+  intra CU with a CCLM chroma mode.
 - A single-tree CU gives one record with both components, except that a CU
   with ISP gives its luma parts as records of their own followed by one
   chroma record, and an intra CU whose chroma mode is CCLM gives a luma
@@ -308,8 +314,9 @@ the same order.
      - 0 inter, 1 intra, 2 IBC
    * - 36:30
      - ``mode``
-     - luma intra mode for a record with luma, chroma intra mode for a
-       chroma record
+     - the CU word's luma intra mode field for a record with luma, its
+       chroma intra mode field for a chroma record, whatever the
+       prediction
    * - 37
      - ``ciip``
      - CIIP
@@ -321,19 +328,21 @@ the same order.
      - ISP part index
    * - 42
      - ``cclm``
-     - chroma record with a CCLM mode
+     - chroma record of an intra CU with a CCLM mode
    * - 43
      - ``dual``
      - the CTU is dual tree
    * - 44
      - ``ctu``
-     - CTU parity (count of CTU words, modulo 2)
+     - CTU parity (count of CTU words, modulo 2); 1 for the first CTU
+       after reset
    * - 46:45
      - ``vpdu``
      - VPDU position in the CTU
    * - 47
      - ``slot``
-     - VPDU parity: the coefficient bank and sample-buffer slot
+     - VPDU parity: the coefficient bank and sample-buffer slot; 0 for
+       the first VPDU after reset
    * - 48
      - ``first``
      - first record of its VPDU
@@ -348,7 +357,7 @@ the same order.
      - ``above_prev`` of the record's CTU word
    * - 63:52
      - ``seq``
-     - record count since reset, modulo 4096
+     - record count since reset, modulo 4096, 0 for the first record
 
 The last record of a VPDU is the record that carries chroma and contains the
 VPDU's bottom-right luma sample.
@@ -390,14 +399,16 @@ also sets ``ps_coef_vpdu``, and the parser then moves to the other bank.
 
 A word that the parser did not write in the current use of the bank reads as
 zero. ``ps_coef_ready`` is low while the parser's bank is still being read by
-the transform side; after ``ps_coef_vpdu`` the parser's next beat waits until
-the other bank is free.
+the transform side. After a beat with ``ps_coef_vpdu``, ``ps_coef_ready`` is
+low for two to five cycles even when the other bank is free, and then until
+it is free.
 
 For each descriptor taken on ``tx_desc``, in order, ``tx_coef`` carries all
 the words of that record in address order, the last with ``tx_coef_last``.
 The first word is sent only after that record's end beat has been taken. A
-bank is free again once the last word of the last record of its VPDU is
-sent.
+bank is free again once the last word of the last record of its VPDU has
+been read from the bank; up to three of its words can then still wait on
+``tx_coef_ready``.
 
 If the transform side needs a record that the parser's ``ps_coef_vpdu`` has
 already closed the bank without, or the bank is closed with records left over,
@@ -416,7 +427,8 @@ The two streams are joined: a pair is taken when both beats have arrived.
 Each stream has its own input buffer and ready, so one engine can run a
 beat or two ahead of the other. A ready falls when its buffer is full, and
 a ready that is low rises only in a cycle in which the other stream's buffer
-also has room.
+also has room. The transform engine sends the last residual beat of a record
+only after it has taken that record's last coefficient word.
 
 The reconstructed sample is ``min(max(res + pred, 0), 1023)``. Samples of a
 block that lie outside the record's rectangle are ignored, and the block
@@ -455,15 +467,19 @@ When every record of a VPDU is reconstructed, its slot streams 768 beats to
 the loop filter: blocks 0 to 383, two beats each, rows 0 and 1 then 2 and 3,
 with ``lf_pos`` naming the VPDU position, block and beat, and ``lf_last`` on
 the final beat. VPDUs are streamed in decoding order. The slot can take a new
-VPDU after its final beat. A record of a new VPDU waits in reconstruction
+VPDU once its final beat has left the slot; up to two beats can then still
+wait on ``lf_ready``. A record of a new VPDU waits in reconstruction
 (its first pair is not taken) while the slot is still being streamed.
 
 Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Byte strobes are ignored:
-a write writes the whole register. A read of an unmapped address returns 0
-with OKAY, and a write to it is ignored with OKAY.
+a write writes the whole register. Bits that a register does not define
+read 0 and ignore writes. Writes to ``ID``, ``STATUS`` and the counters are
+ignored with OKAY, ``CMD`` reads 0, and the two low address bits are
+ignored. A read of an unmapped address returns 0 with OKAY, and a write to
+it is ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +520,10 @@ with OKAY, and a write to it is ignored with OKAY.
      - ``STATUS``
      - RO
      - core
-     - bit 0 ``idle`` (no record held, queued or in reconstruction and no
-       slot streaming); bit 1 parser bank; bit 2 reconstruction slot
+     - bit 0 ``idle`` (no record held, queued or in reconstruction, no slot
+       streaming and no neighbor response due); bit 1 parser bank; bit 2
+       reconstruction slot (slot of the last beat pair taken, 0 after
+       reset)
    * - 0x018
      - ``VPDU_COUNT``
      - RO
@@ -520,7 +538,9 @@ with OKAY, and a write to it is ignored with OKAY.
      - ``STALL_COUNT``
      - RO
      - core
-     - cycles in which the scoreboard held a record for a neighbor
+     - cycles in which the scoreboard held a record by an issue rule
+       (neighbors, the CCLM corner, IBC, later ISP parts, ``above_prev``),
+       not for queue room
    * - 0x024
      - ``CMD``
      - WO
@@ -572,11 +592,13 @@ Resets
 ------
 
 Each reset is synchronous and active low, sampled by a register on entry and
-passed to the units through a short pipeline. From the second rising edge
-that samples a reset low until at most four cycles of its clock after it is
-sampled high, no port of that domain accepts a transfer (every ready and
-every valid it drives is low). Before that edge the units still hold their
-earlier state, which after power-on is unknown.
+passed to the units through a short pipeline. After the second rising edge
+that samples a reset low, until at most four cycles of its clock after it is
+sampled high, every ready and every valid that the domain drives is low. A
+transfer at that edge or before it is part of the work that the reset
+discards. A reset sampled low at a single edge is enough and acts in full.
+Before that edge the units still hold their earlier state, which after
+power-on is unknown.
 
 ``rst_n`` alone resets every core unit: walker, scoreboard, queues, bank and
 slot ownership, coded-word flags, reconstruction and the core registers
