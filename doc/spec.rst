@@ -434,8 +434,9 @@ links between flops of one leaf buffer and so keeps them out of hold
 repair (run record "Scan chains reordered by leaf clock"). A chain keeps
 its flops, its length and its end cells.
 
-Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
-clocks at 10 ns).
+Modes are ``func`` (``scan_en`` held at 0) and ``shift`` (both clocks at
+10 ns, ``scan_en`` left free so that its paths to every SE and test-enable
+pin are timed).
 
 Floorplan
 ---------
