@@ -290,6 +290,25 @@ $(HANDOFF)/port_slacks_hold.txt: $(HANDOFF)/vps.spef scripts/port_slacks.tcl
 	DB=$(FINAL_DB) SPEF=$(HANDOFF)/vps.spef CORNER=fast CHECK=min REPORT=$@ \
 	  openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/port_slacks.tcl > $(@:.txt=.log)
 
+# Worst slack of the crossings between clk and clk_axi in functional mode,
+# and of the paths from scan_en in shift mode, at SS and FF, one corner a
+# session, on the final database and its hand-off SPEF. It reads what
+# make signoff has built and builds nothing.
+MODE_PATHS = $(HANDOFF)/mode_paths
+mode_paths:
+	@test -f $(FINAL_DB) -a -f $(HANDOFF)/vps.spef || { echo "mode_paths: no final database or SPEF in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(MODE_PATHS)
+	for corner in slow fast; do \
+	  for groups in crossings scan_en; do \
+	    sdc=$$([[ $$groups == crossings ]] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+	    DB=$(FINAL_DB) SPEF=$(HANDOFF)/vps.spef CORNER=$$corner SDC=$$sdc PATH_GROUPS=$$groups \
+	      REPORT=$(MODE_PATHS)/$${groups}_$$corner.txt \
+	      openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/mode_paths.tcl \
+	      > $(MODE_PATHS)/$${groups}_$$corner.log; \
+	    cat $(MODE_PATHS)/$${groups}_$$corner.txt; \
+	  done; \
+	done
+
 handoff: $(HANDOFF)/vps.gds $(HANDOFF)/vps.lef $(HANDOFF)/vps.v $(HANDOFF)/vps.spef \
   $(HANDOFF)/vps.sdc $(HANDOFF)/vps_shift.sdc $(foreach corner,slow typical fast,$(HANDOFF)/vps_$(corner).lib)
 
@@ -311,7 +330,7 @@ $(HANDOFF)/vps_%.lib: $(HANDOFF)/vps.spef flow/handoff.tcl
 	VIEW=timing CORNER=$* openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
 	  -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null
 
-.PHONY: port_slacks ci_bench check_early check_early_cut check_placed check_floorplan check_cut_outline check_scan_shift check_reset_x compare_pins clock_spread check_bad_inputs model bench throughput ci signoff signoff_revision handoff
+.PHONY: mode_paths port_slacks ci_bench check_early check_early_cut check_placed check_floorplan check_cut_outline check_scan_shift check_reset_x compare_pins clock_spread check_bad_inputs model bench throughput ci signoff signoff_revision handoff
 
 # PICTURES
 FINAL_DEF ?= $(BUILD_DIR)/final/vps.def
