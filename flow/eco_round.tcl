@@ -489,9 +489,7 @@ proc insert_scan_en_delay {tag index} {
   set output [$port_buffer findITerm Y]
   set next_net [$output getNet]
   lassign [$port_buffer getLocation] x y
-  # A net takes no instance's name: the SPEF names a net's inner nodes
-  # NET:N, which the reader then takes for the pin N of that instance.
-  set net_in [odb::dbNet_create $block scan_en_delay_${tag}_${index}_in]
+  set net_in [odb::dbNet_create $block scan_en_delay_${tag}_$index]
   $output disconnect
   $output connect $net_in
   # The first insertion adds the tree's driver too; later ones add a delay

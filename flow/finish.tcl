@@ -18,6 +18,30 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
+# NAMES
+# A net that has an instance's name cannot be read back: the SPEF names a
+# net's inner nodes NET:N, which the reader takes for the pin N of that
+# instance, and Yosys refuses a cell and a wire of one name. In full-13 the
+# net that stage eco put ahead of the scan-enable delay cell had the cell's
+# name, and sign-off found it without parasitics and could not simulate the
+# final netlist. Such a net is renamed here, before any view is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  puts "final: net $name renamed $new_name, apart from the instance of that name"
+  incr renamed
+}
+puts "final: $renamed nets renamed"
+
 # DATABASE, DEF AND NETLIST
 set top [[ord::get_db_block] getName]
 save_stage final
