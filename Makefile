@@ -292,16 +292,21 @@ $(HANDOFF)/port_slacks_hold.txt: $(HANDOFF)/vps.spef scripts/port_slacks.tcl
 
 # Worst slack of the crossings between clk and clk_axi in functional mode,
 # and of the paths from scan_en in shift mode, at SS and FF, one corner a
-# session, on the final database and its hand-off SPEF. It reads what
-# make signoff has built and builds nothing.
+# session, on the final database with the parasitics that sign-off
+# extracted for that corner (SS.spef, FF.spef). It reads what make signoff
+# has built and builds nothing, and stops if a file is missing.
 MODE_PATHS = $(HANDOFF)/mode_paths
+SIGNOFF_PARASITICS ?= build/signoff/$(notdir $(BUILD_DIR))/parasitics
 mode_paths:
-	@test -f $(FINAL_DB) -a -f $(HANDOFF)/vps.spef || { echo "mode_paths: no final database or SPEF in $(BUILD_DIR)"; exit 1; }
+	@for file in $(FINAL_DB) $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "mode_paths: $$file is missing"; exit 1; }; \
+	done
 	@mkdir -p $(MODE_PATHS)
 	for corner in slow fast; do \
+	  spef=$(SIGNOFF_PARASITICS)/$$([[ $$corner == slow ]] && echo SS || echo FF).spef; \
 	  for groups in crossings scan_en; do \
 	    sdc=$$([[ $$groups == crossings ]] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
-	    DB=$(FINAL_DB) SPEF=$(HANDOFF)/vps.spef CORNER=$$corner SDC=$$sdc PATH_GROUPS=$$groups \
+	    DB=$(FINAL_DB) SPEF=$$spef CORNER=$$corner SDC=$$sdc PATH_GROUPS=$$groups \
 	      REPORT=$(MODE_PATHS)/$${groups}_$$corner.txt \
 	      openroad -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/mode_paths.tcl \
 	      > $(MODE_PATHS)/$${groups}_$$corner.log; \
