@@ -3,6 +3,12 @@ design = "design.json"
 # About 100,000 cells with ten macros
 patience = 2
 
+# In functional mode clk_axi is generated from clk. In shift mode the SDC
+# declares two clocks of 10 ns, which the tester drives in phase
+# (integration notes, Scan), and with scan_en free the functional paths
+# between them are timed there too, so they are related in every mode.
+related_clocks = [["clk", "clk_axi"]]
+
 [[macro]]
 name = "fakeram_256x128"
 
