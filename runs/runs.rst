@@ -533,6 +533,24 @@ figure.
      - base: 1 router marker at the first sign-off, 0 at the second;
        cut: 0
      - base 15,693, cut 15,556 at sign-off
+   * - full-13
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone from an
+       empty build folder, at the inputs of ``8622a16`` (``scan_en`` free
+       in the shift SDC; stage eco's scan-enable delay), both revisions;
+       sign-off again from stage final at ``bf113a1`` and from sign-off at
+       ``a6085a9``
+     - sign-off, both: SIGNOFF PASS for both at the third sign-off
+       (base 27 checks, cut 28); own floorplan check fails on both
+     - base -25.50 extracted, +5.18 after round 1, -3.20 extracted, +5.54
+       after round 2, +5.4 at sign-off; cut -32.57, +5.08, +6.35,
+       +6.4
+     - \-
+     - base +3.0, cut +2.9 at FF at sign-off; from ``scan_en``
+       in shift mode +58.5 and +54.9 at FF
+     - 0 (both)
+     - 0 markers after stage route in the base, 5 in the cut; 0 at
+       sign-off
+     - \-
    * - drc-keepout
      - stage drc of commit ``9a559a8`` (a keep-out over a marker against a
        supply) by hand on ``full-12``'s base eco database, 8 threads
@@ -706,4 +724,5 @@ sample macros", "The cut outline, and the parser's coefficient pins",
 (full-7)" "The fourth clean pass, both revisions (full-8)" "The fifth clean pass, both revisions (full-9)" and "The sixth clean
 pass, both revisions (full-10)" and "Threshold swaps that keep their wires
 (eco-vt)" and "The seventh clean pass, both revisions (full-11)" and "The eighth clean pass,
-both revisions (full-12)".
+both revisions (full-12)" and "The ninth clean pass, with scan_en timed
+in shift mode (full-13)".
