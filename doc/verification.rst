@@ -365,6 +365,10 @@ finding, or a listed row that its check no longer finds fails CI. The
 wrapper was run on a stand-in make file with one listed finding, one
 unlisted finding and one stale row, and exited 0, 1 and 1. Each check
 itself rejects its bad inputs in ``tests/cases`` (``check_bad_inputs``).
+``make signoff`` runs the same checks on each final database directly, and
+any finding fails it; rows keyed ``check_floorplan_final.WORD`` in
+``signoff/pending`` list those findings for the reader, and no script
+reads them.
 
 CI takes the cut revision only as far as its floorplan, which already holds
 its outline, taps and pins. There, the early sign-off run of

@@ -10,69 +10,76 @@ block in ASAP7 with ten `fakeram_256x128` macros, to be closed at
 933 MHz (1,072 ps). It comes in two revisions from the same RTL: the base,
 and the cut, whose north edge lies 7.29 um further south.
 
-![base](runs/layout_full11.png)
+![base](runs/layout_full13.png)
 
-The base, routed (run `full-11`, commit `d43452b`): the three coefficient
-pairs with 10 um channels, then the four sample macros facing one middle
-channel and the two ends.
+The base, routed (run `full-13`): the three coefficient pairs with 10 um
+channels, then the four sample macros facing one middle channel and the
+two ends.
 
-![cut](runs/layout_cut_full11.png)
+![cut](runs/layout_cut_full13.png)
 
-The cut, routed (run `full-11`, commit `d43452b`): the same macros and
-pins, with the north edge 7.29 um further south.
+The cut, routed (run `full-13`): the same macros and pins, with the north
+edge 7.29 um further south.
 
 ## Status
 
-**Both revisions are signed off: SIGNOFF PASS for `vps` (27 checks
-passing) and `vps_cut` (28), the rest not applicable. Release 1.0 has not
-been made: `signoff run --release` has not been run. The own floorplan
-check fails on both final databases (below), and is open.**
+**Both revisions pass the sign-off command: SIGNOFF PASS for `vps`
+(27 checks passing) and `vps_cut` (28), the rest not
+applicable, in run `full-13`. The design is not signed off: the project's
+own floorplan check fails on both final databases (the base's mean density
+outside the channels is 60.7% against 60%, and the cut has one 10 um
+bin at 88% against 85%), and both misses are listed in
+`signoff/pending`. Release 1.0 has not been made: `signoff run --release`
+has not been run.**
 
-The figures below are from run `full-12` (record "The eighth clean pass,
-both revisions (full-12)"): `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone from an empty build folder at commit `0f23a8e`, both revisions
-side by side (base 8 threads, cut 7), 5 h 3 min for both with the views
-and the own checks. Its base failed only `routing`, on one M3 marker
-between `net16244` and a `VSS` via stack that stage drc's reroute left.
-Commit `9a559a8` gives stage drc a keep-out over such a marker; `make
-signoff SIGNOFF_ARGS=--record` was then run again in the same build folder
-at `9a559a8` (09:13 to 10:04): every stage up to eco kept its content
-stamp, and stage drc, final, the views, both sign-offs and the own checks
-ran again. The base's drc route ended with no marker, and both revisions
-gave SIGNOFF PASS with the same slack, IR and power figures as the first
-sign-off. `runs/signoff.csv` is recorded from the second sign-off.
+The figures below are from run `full-13` (record "The ninth clean pass,
+with scan_en timed in shift mode (full-13)"): `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone from an empty build folder, both
+revisions side by side (base 8 threads, cut 7). Every stage up to drc ran
+at the inputs of commit `8622a16`. Its first sign-off showed a net that
+stage eco had named after an instance, which left the net without
+parasitics and stopped the gate simulation; stage final of `bf113a1`
+renames such a net, and final, the views and sign-off ran again in the
+same build folder. That sign-off failed only `crossings` in shift mode,
+where the shift SDC now times the functional paths between its two
+clocks; with `clk` and `clk_axi` related in the sign-off configuration
+(`a6085a9`), sign-off ran a third time and gave the verdicts above.
+`runs/signoff.csv` is recorded from that sign-off.
 
-- Cut (`vps_cut`): setup +6.9 ps at SS, hold +2.9 ps at FF, no pin over
-  the slew limit, clock slew 44.1 ps, no routing, DRC or LVS marker, IR
-  drop 1.40%; `frozen` holds its ports and every pin but the north ones to
-  the base's final database, and `equiv` proves it equal to the base's
-  synthesized netlist.
-- Base (`vps`): setup +4.5 ps at SS, hold +2.3 ps at FF, no slew pin
-  over, clock slew 54.2 ps, no routing, DRC or LVS marker, IR drop 1.26%.
+- Base (`vps`): setup +5.4 ps at SS, hold +3.0 ps at FF, no pin
+  over the slew limit, clock slew 56.8 ps, no routing, DRC or LVS
+  marker, IR drop 1.26% (8.80 mV) on VDD, 0.99% on VSS.
+- Cut (`vps_cut`): setup +6.4 ps at SS, hold +2.9 ps at FF, no pin
+  over the slew limit, clock slew 44.1 ps, no routing, DRC or LVS
+  marker, IR drop 1.40% (9.77 mV) on VDD, 0.89% on VSS; `frozen` holds its ports and every pin but the
+  north ones to the base's final database, and `equiv` proves it equal to
+  the base's synthesized netlist.
+- `scan_en` is timed in shift mode: 17,830 paths from the port in the base
+  and 17,796 in the cut, worst setup +3,910.2 and +3,942.4 ps at SS and
+  worst hold +58.5 and +54.9 ps at FF (`make mode_paths` on sign-off's
+  parasitics); the shift SDC of `4fdc1bf` timed none. In functional mode
+  it is a constant and has no budget. Stage eco put one
+  delay cell and a tree driver after its port buffer in each revision,
+  since hold repair left misses at scan-enable pins.
 - Own checks on both final databases: placement, scan shift, reset and the
-  pin comparison pass. The floorplan check fails on both: the base's mean
-  density outside the channels is 60.7% against 60%, and the cut has one
-  10 um bin at 88% against 85%.
+  pin comparison pass. The floorplan check fails on both (above).
 
-What changed since run `full-9`, the last that took both revisions
-through sign-off before `full-11` and `full-12`: stage groute holds signal
-nets to 40 loads and sizes every output port buffer to `BUFx4` (run
-`full-10`); stage eco aims 5 ps and 5% beyond the setup and slew limits,
-keeps the wires of a threshold swap and swaps thresholds before it sizes,
-and sizes up a buffer that drives a slew miss that `repair_design` leaves
-(probe `eco-vt`); stage drc routes again the nets that the last router's
-markers name; each sign-off takes its revision's thread count, so that the
-two fit in memory side by side. One eco round took the extracted routes
-from -35.74 ps (base) and -32.57 ps (cut) to +4.53 and +6.89 ps.
+What changed since run `full-12`: the shift SDC leaves `scan_en` free,
+with 5,000 ps against each clock; stages cts and eco repair hold on its
+paths; stage eco delays the scan-enable tree where hold repair cannot;
+stage final renames a net that has an instance's name; sign-off relates
+`clk` and `clk_axi`.
 
 The RTL is frozen (commit `953865c`, the last RTL change, which added
 `above_prev` for narrow tiles). The bench, coverage and mutants pass on it.
 
 `make ci` passed from a fresh clone with an empty home folder at commit
-`d43452b` (CI rehearsal, 13 min beside `full-11`); and at `c76d023`
-(CI rehearsal beside `full-12`, `rc=0`), with one own-check
-finding open and listed in `signoff/pending`: a 10 um bin at 87% in CI's
-placement without timing, most of it the first coefficient pair's channel.
+`1091f3e` (CI rehearsal beside `full-13`, 18 min, `rc=0`), with one
+own-check finding open and listed in `signoff/pending`: a 10 um bin at 87%
+in CI's placement without timing, most of it the first coefficient pair's
+channel. The commits after `1091f3e` change stages eco and final, the
+reports, the sign-off configuration's clock relation and the documents;
+CI was not run again on them.
 
 ### RTL freeze
 
@@ -101,97 +108,112 @@ Each figure names its run; the runs' commits are given under Status.
 
 | target | specification | base | cut | state |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | +4.5 ps at sign-off (74,714 endpoints); -31.9 ps on the global routes before repair, +14.0 ps after one pass, -35.74 ps extracted after detailed route, +4.53 ps after one eco round (`full-12`) | +6.9 ps at sign-off (74,646 endpoints); -31.1 / +15.4 ps on the global routes, -32.57 ps extracted, +6.89 ps after one eco round (`full-12`) | met |
-| hold at FF and SS | >= 0 | +2.3 ps at FF, +10.8 ps at SS (`full-12`) | +2.9 ps at FF, +14.7 ps at SS (`full-12`) | met |
-| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; both clocks timed at every corner at sign-off (`full-12`) | the same (`full-12`) | met |
-| scan shift | 10 ns | mode `shift`: setup +4,426.5 ps at SS; own shift simulation through the 4 chains (5,815, 5,816, 5,816, 136 flops) of the final netlist passes (`full-12`) | +4,453.1 ps; own shift simulation passes (`full-12`) | met |
-| port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; port paths pass at every corner; least input setup margin 18.5 ps (transform coefficients), least input hold 2.3 ps (parser coefficients) (`full-12`) | least input setup 32.9 ps (loop filter), least input hold 3.2 ps (transform residuals) (`full-12`) | met |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1,072 ps, WNS >= 0 | +5.4 ps at sign-off (92,544 endpoints); -31.9 ps on the global routes before repair, +13.9 ps after one pass, -25.50 ps extracted after detailed route, -3.20 ps extracted after eco round 1, +5.54 ps after round 2 (`full-13`) | +6.4 ps at sign-off (92,442 endpoints); -31.1 / +15.4 ps on the global routes, -32.57 ps extracted, +6.35 ps extracted after eco round 1 (`full-13`) | met |
+| hold at FF and SS | >= 0 | +3.0 ps at FF, +12.1 ps at SS (`full-13`) | +2.9 ps at FF, +14.7 ps at SS (`full-13`) | met |
+| AXI4-Lite clock | 2,144 ps, from clk by 2 | in the SDC; both clocks timed at every corner at sign-off; `clk_axi` may come 33.4 ps early or 6.9 ps late against `clk` at the ports (`full-13`) | the same; 36.2 ps early or 3.0 ps late (`full-13`) | met |
+| scan shift | 10 ns | mode `shift`: setup +3,910.2 ps at SS; own shift simulation through the 4 chains (5,815, 5,816, 5,816, 136 flops) of the final netlist passes (`full-13`) | +3,942.4 ps; own shift simulation passes (`full-13`) | met |
+| scan enable in shift | 5,000 ps against each clock, one shift cycle | 17,830 paths from `scan_en` timed in mode `shift`: setup +3,910.2 ps at SS, hold +58.5 ps at FF (`full-13`); none were timed up to `4fdc1bf` | 17,796 paths: +3,942.4 ps, +54.9 ps (`full-13`) | met |
+| port budgets | 430 / 480 / 535 / 1,180 ps | in the SDC; port paths pass at every corner; least input setup margin 5.4 ps (transform coefficients), least input hold 3.6 ps (AXI4-Lite) (`full-13`); `scan_en` has none in functional mode, where it is a constant | least input setup 33.0 ps (loop filter), least input hold 3.5 ps (transform residuals) (`full-13`) | met |
 | sustained workload | <= 960 cycles a VPDU | 945 at `DESC_DEPTH` 8, 16 and 24 | same RTL | met |
 | neighbor read-back | <= 9 cycles | 9 (bench `latency`) | same RTL | met |
 | dependency loop | two-cycle lookup | descriptor at most 10 cycles after the last pair (bench `latency`) | same RTL | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (`full-12`) | same RTL (`full-12`) | met |
-| mutants | 85% of 30, 70% of 20 | 90% and 80%; survivors listed with their tests or reasons in the verification plan (`full-12`) | 93.3% and 80% on the same RTL, with 3 mutants proved equivalent against the base run's 2 (`full-12`) | met |
-| utilization at RTL freeze | 50% base, 55.5% cut | 50.0% at the floorplan, 54.7% on the final database (`full-12`) | 55.6% at the floorplan, 60.4% on the final database (`full-12`) | met |
-| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 60.7% mean, worst bin 77% on the final database (`full-12`); CI's placement without timing: one bin at 87%, mostly the first coefficient channel (listed in `signoff/pending`) | 67.9% mean (not held), one bin at 88% at (221.08, 71.08) on the final database (`full-12`, as in `full-10` and `full-11`) | open |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (`full-13`) | same RTL (`full-13`) | met |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 80%, with 3 mutants proved equivalent; survivors listed with their tests or reasons in the verification plan (`full-13`) | 90% and 80%, with 2 proved equivalent, on the same RTL (`full-13`) | met |
+| utilization at RTL freeze | 50% base, 55.5% cut | 50.0% at the floorplan, 54.7% on the final database (`full-13`) | 55.6% at the floorplan, 60.4% on the final database (`full-13`) | met |
+| density outside channels | base: mean <= 60%, 10 um bins <= 85% | 60.7% mean, worst bin 77% on the final database (`full-13`); CI's placement without timing: 58.8% mean, one bin at 87%, mostly the first coefficient channel (CI rehearsal at `1091f3e`); listed in `signoff/pending` | 67.9% mean (not held), one bin at 88% at (221.08, 71.08) on the final database (`full-13`; 88% in `full-10` to `full-12`); listed in `signoff/pending` | open |
 | outline | strip of about 5:1 | 3.74:1, core 399.60 x 106.92 um | 4.01:1, core 399.60 x 99.63 um | deviation |
-| die area | goal <= 43,870 um2 (cut: its own 40,896 um2) | 43,824 um2 (`full-12`) | 40,895 um2 (`full-12`) | met |
-| signal layers | M1 to M7 | routed on M2 to M7 (`full-12`) | routed on M2 to M7 (`full-12`) | met |
-| routing congestion | no overflow | 0 after global route (`full-12`) | 0 (`full-12`) | met |
-| SLVT share | <= 28% of cells | 0.6% (732 of 114,056 cells) in the final database (`full-12`) | 0.5% (620 of 112,986) (`full-12`) | met |
-| static IR drop | <= 3% a rail | 1.26% (8.84 mV) on VDD, 1.00% on VSS at sign-off (`full-12`) | 1.40% (9.77 mV) on VDD, 0.89% on VSS (`full-12`) | met |
-| DRC, LVS, routing | clean | no marker at the second sign-off of `full-12` (`9a559a8`); 1 router marker at the first (`0f23a8e`) | no marker (`full-12`) | met |
-| slew | <= 320 ps (Liberty) | no pin over at any corner (`full-12`) | no pin over at any corner (`full-12`) | met |
+| die area | goal <= 43,870 um2 (cut: its own 40,896 um2) | 43,824 um2 (`full-13`) | 40,895 um2 (`full-13`) | met |
+| signal layers | M1 to M7 | routed on M2 to M7 (`full-13`) | routed on M2 to M7 (`full-13`) | met |
+| routing congestion | no overflow | 0 after global route (`full-13`) | 0 (`full-13`) | met |
+| SLVT share | <= 28% of cells | 0.7% (745 of 114,070 cells) in the final database (`full-13`) | 0.5% (620 of 112,988) (`full-13`) | met |
+| static IR drop | <= 3% a rail | 1.26% (8.80 mV) on VDD, 0.99% on VSS at sign-off (`full-13`) | 1.40% (9.77 mV) on VDD, 0.89% on VSS (`full-13`) | met |
+| DRC, LVS, routing | clean | no marker (`full-13`) | no marker (`full-13`) | met |
+| slew | <= 320 ps (Liberty) | no pin over at any corner (`full-13`) | no pin over at any corner (`full-13`) | met |
 | cells | about 50,000 (estimate) | 106,900 after synthesis | the same netlist | deviation |
-| port registers | within 5% (53.6 ps) of the mean | 25.2 ps at SS (`full-12`) | 17.6 ps at SS (`full-12`) | met |
-| clock slew | <= 60 ps at TT | 54.2 ps (`full-12`) | 44.1 ps (`full-12`) | met |
-| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist (`full-12`) | all pass; `equiv` against the base's synthesized netlist (`full-12`) | met |
-| make signoff time | about 5 h (base), about 7 h (both) | 5 h 3 min for both revisions side by side, views and own checks included (`full-12`; stage times below) | (both) | met |
-| pins of the cut | west, east and south pins exactly, north pins at their x | - | own comparison of the final databases passes: 862 in place, 210 north pins moved -7.29 um with the edge; sign-off's `frozen`: 0 changes (`full-12`) | met |
-| sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS, 27 checks pass (`full-12`, `9a559a8`) | SIGNOFF PASS, 28 checks pass (`full-12`, `0f23a8e` and `9a559a8`) | met |
+| port registers | within 5% (53.6 ps) of the mean | 24.7 ps at SS (`full-13`) | 17.6 ps at SS (`full-13`) | met |
+| clock slew | <= 60 ps at TT | 56.8 ps (`full-13`) | 44.1 ps (`full-13`) | met |
+| logic checks | size, structure, equivalence, RTL proof, crossings, gate simulation | all pass on the final netlist at the third sign-off (`full-13`) | all pass; `equiv` against the base's synthesized netlist (`full-13`) | met |
+| make signoff time | about 5 h (base), about 7 h (both) | 4 h 11 min for both revisions side by side to the end of the views (`full-13`; stage times below); the three sign-offs are not counted | (both) | met |
+| pins of the cut | west, east and south pins exactly, north pins at their x | - | own comparison of the final databases passes: 862 in place, 210 north pins moved -7.29 um with the edge; sign-off's `frozen`: 0 changes (`full-13`) | met |
+| sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS, 27 checks pass (`full-13`, third sign-off at `a6085a9`) | SIGNOFF PASS, 28 checks pass (`full-13`, third sign-off) | met |
+| own checks | pass | floorplan check fails (mean density); placement, scan shift and reset pass (`full-13`) | floorplan check fails (bin); placement, scan shift, reset and pin comparison pass (`full-13`) | open |
 
 ### Stage times
 
-Measured in run `full-12` (`make signoff SIGNOFF_ARGS=--record` from an
-empty build folder at commit `0f23a8e`, both revisions side by side, base
-8 threads and cut 7, one detailed router at a time). Each time is from the
-end of the stage before to the end of the stage's database, so a stage's
-wait for the router lock is counted in it.
+Measured in run `full-13` (`make signoff SIGNOFF_ARGS=--record` from an
+empty build folder, both revisions side by side, base 8 threads and cut 7,
+one detailed router at a time). Each time is from the end of the stage
+before to the end of the stage's database, so a stage's wait for the
+router lock is counted in it.
 
 | stage | base | cut |
 |---|---|---|
-| synth, floorplan, pdn, scan_replace | 4 min (04:01 to 04:05) | 4 min |
-| place, scan_stitch | 21 min | 20 min |
-| cts | 15 min | 17 min |
-| groute | 22 min | 21 min |
-| route | 51 min (detailed route 45 min, peak 32.3 GB) | 1 h 52 min (53 min of it detailed route, peak 31.6 GB, after waiting for the base's router) |
-| eco | 1 h 58 min (about 50 min of it waiting for the cut's router) | 1 h 17 min |
-| drc | 31 min (waiting for the cut's eco router, then a detailed route of 10 min) | 12 min (no marker; waited for the base's router) |
-| final | 1 min | 1 min |
-| hand-off views | 5 min | 5 min |
-| sign-off and own checks | 35 min, both side by side | |
-| total | 5 h 3 min for both | |
+| synth, floorplan, pdn, scan_replace | 5 min (22:01 to 22:06) | 5 min |
+| place, scan_stitch | 22 min | 21 min |
+| cts | 19 min | 22 min |
+| groute | 28 min | 27 min |
+| route | 51 min (detailed route 44 min, peak 38.2 GB) | 1 h 39 min (42 min of it detailed route, peak 31.6 GB, after waiting for the base's router) |
+| eco | 1 h 43 min (two rounds) | 1 h 12 min (one round) |
+| drc | 14 min (no marker; waiting for the cut's eco router) | 1 min (no marker) |
+| final and hand-off views | 6 min | 5 min |
+| total to the views | 4 h 11 min for both | |
+| sign-off and own checks | 33 min for the two sign-off runs (02:53 to 03:26); the own checks then ran by hand (record), both side by side (third sign-off) | |
 
 ### Known weaknesses
 
 - Stage eco times the nets that a round changes without wire until they
   are rerouted and extracted, so a round's own view can differ from the
-  routes that follow. Since threshold swaps keep their wires the
-  difference was small in `full-11` and `full-12` (base +5.16 ps in the
-  round's view, +4.53 ps extracted; cut +5.08 and +6.89 ps); sizing and the
-  hold cells' nets still go back to the router, and in `full-10` one sized
-  buffer cost the cut 11.3 ps.
-- Setup and hold close with little margin: +4.5 ps and +2.3 ps in the base,
-  +6.9 ps and +2.9 ps in the cut (`full-12`), as stage eco aims 5 ps and
-  3 ps beyond the limits.
+  routes that follow. In `full-13` the base's first round read +5.18 ps
+  and its routes -3.20 ps extracted, and a second round was needed
+  (+5.54 ps); the cut's read +5.08 and +6.35 ps.
+- Setup and hold close with little margin (+5.4 and +3.0 ps in
+  the base, +6.4 and +2.9 ps in the cut, `full-13`), as stage eco
+  aims 5 ps and 3 ps beyond the limits.
+- Hold repair (`repair_timing -hold`) leaves misses at scan-enable pins of
+  late gated flops (RSZ-0066 at stage cts of `full-13`: 26 endpoints in
+  the base, -10.3 ps on the placement estimate); the cause inside the tool
+  was not found. Stage eco delays the whole scan-enable tree instead, sized
+  on a view where the new nets have no wire, so it overshoots: the worst
+  hold from `scan_en` ends near +55 ps at FF against a 10 ps aim.
+- The skew that the block tolerates between its clock ports is small when
+  `clk_axi` comes late: 6.9 ps in the base and 3.0 ps in the cut
+  (integration notes, Clocks); the SoC must deliver both in phase.
+- The crossings between `clk` and `clk_axi` in shift mode are taken as
+  related clocks in the sign-off configuration, on the tester's word that
+  it drives both in phase; the shift SDC declares them as two clocks.
+- Stage eco named the net ahead of its scan-enable delay cell after the
+  cell, which the SPEF and Verilog readers cannot tell apart; stage final
+  renames such a net before writing any view. Commit `22c22f0`, which
+  named it apart in stage eco, was taken back in `bf113a1` so that the
+  run's eco stamps stayed valid, and stage eco still gives it that name.
 - Stage eco's router stops on a pin with no access point (DRT-1231) next
   to the cells that a round moved, and each such try costs about ten
-  minutes: in `full-11` and `full-12` the base's round needed three tries
-  (`coef_buf.copies[186]/SE`, `scoreboard.busy_row[2179]/SE`) and the
-  cut's two (`transform_queue.entry[7].value[22]/D`,
-  `sample_buf.filter_lsb_busy[1]/SE`), the same pins as in `full-10`. Each
-  try has a session of its own and the named pins lose their nets' wires
-  before the next one; the cause was not found.
+  minutes: in `full-13` each revision's first round needed two tries, as
+  in `full-10` to `full-12`. Each try has a session of its own and the
+  named pins lose their nets' wires before the next one; the cause was not
+  found.
 - Stage route leaves a few M3 spacing markers between signal wires and
-  `VSS` via stacks (1 in the base and 5 in the cut in `full-10` to
-  `full-12`). Eco's rerouting cleared the cut's; the base's, at the `SE`
-  pin of `coef_out_skid[116]` under the stack of an M9 strap, comes back
-  when its net alone is rerouted (`full-12`). The grid's stacks and the
-  router's pin access there were not changed; stage drc works round them
-  with a keep-out since `9a559a8`, which cleared it in `full-12`.
+  `VSS` via stacks (0 in the base and 5 in the cut in `full-13`; 1 and 5 in
+  `full-10` to `full-12`). Eco's rerouting cleared them in `full-13`;
+  stage drc has a keep-out for a marker that rerouting alone brings back
+  (since `9a559a8`). The grid's stacks and the router's pin access there
+  were not changed.
 - Stage drc waits for the router lock even when it has no marker to
-  repair, so the cut's waits for the base's router.
-- The repair on the global routes meets its own margin (+14.0 ps in the
-  base's first pass) while the same design reads -35.74 ps once
-  detailed-routed and extracted (`full-12`); why the two views differ was
+  repair.
+- The repair on the global routes meets its own margin (+13.9 ps in the
+  base's first pass) while the same design reads -25.50 ps once
+  detailed-routed and extracted (`full-13`); why the two views differ was
   not found, and stage eco makes up the difference.
 - The base's mean density outside the channels is over the 60% that the
-  floorplan plan holds it to on the final database (60.7% in `full-12`),
-  from the cells that repair, the tree and eco add after placement, and
-  the cut has one 10 um bin at 88%; the own floorplan check fails on both.
-- A full detailed route of the base peaks at 32.3 GB (`full-12`), so the
-  routers of the two revisions take turns on the 47 GB machine, and the
-  two sign-off runs each take their revision's thread count since they
-  ran out of memory side by side on every core (`full-11`).
+  floorplan plan holds it to on the final database (60.7% in
+  `full-13`), from the cells that repair, the tree and eco add after
+  placement, and the cut has one 10 um bin at 88%; the own floorplan
+  check fails on both, so the design is not signed off.
+- A full detailed route of the base peaked at 38.2 GB in `full-13`
+  (32.3 GB in `full-12`), so the routers of the two revisions take turns
+  on the 47 GB machine, and the two sign-off runs each take their
+  revision's thread count since they ran out of memory side by side on
+  every core (`full-11`).
 - The flow's figures between the tree and detailed routing are estimates.
 
 ## Deviations
